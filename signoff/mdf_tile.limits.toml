@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# tile outline at RTL freeze: 122.04 x 61.02 um, the 2:1 rectangle whose core
+# holds the frozen netlist at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7450
