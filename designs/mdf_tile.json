@@ -26,13 +26,15 @@
       "rtl/mdf_reg_hub.sv",
       "rtl/mdf_top.sv",
       "model/mdf_model.sv",
-      "tb/mdf_tb.sv"
+      "tb/mdf_tb.sv",
+      "tb/mdf_tile_bus_test.sv"
     ],
     "instance": "dut.g_tile[0].u_tile",
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/tile_bus_select_alone.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": ["MDF_TILE_BUS"],
     "plusargs": [
       "+test=workload",
       "+test=filter",

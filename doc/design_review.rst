@@ -13,9 +13,13 @@ Every testbench run passes on the RTL of both levels (B1).
 
 The testbench is itself checked by mutants (run M1). At the top it catches 30
 of 30 mutants and 20 of 20 more in control logic. In the tile it catches 30 of
-30 and 19 of 20 in control logic. The survivor holds the tile's register
+30 and 19 of 20 in control logic. The survivor held the tile's register
 request valid at 1, which cannot be seen from the top, because the hub raises
-``reg_sel`` only together with ``reg_valid``. Line and branch coverage are
+``reg_sel`` only together with ``reg_valid``. The tile's testbench therefore
+holds a second tile whose register bus it drives itself, from
+``tests/cases/tile_bus_select_alone.hex``, with ``reg_sel`` raised without
+``reg_valid`` among other cases, during its ``registers`` run. That mutant is
+now caught, and the tile's control mutants stand at 20 of 20. Line and branch coverage are
 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1).
 
 .. list-table::
