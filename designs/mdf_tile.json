@@ -26,15 +26,13 @@
       "rtl/mdf_reg_hub.sv",
       "rtl/mdf_top.sv",
       "model/mdf_model.sv",
-      "tb/mdf_tb.sv",
-      "tb/mdf_tile_bus_test.sv"
+      "tb/mdf_tb.sv"
     ],
     "instance": "dut.g_tile[0].u_tile",
     "inc": [],
-    "data": ["tests/cases/tile_bus_select_alone.hex"],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "defines": ["MDF_TILE_BUS"],
     "plusargs": [
       "+test=workload",
       "+test=filter",

@@ -15,11 +15,15 @@ The testbench is itself checked by mutants (run M1). At the top it catches 30
 of 30 mutants and 20 of 20 more in control logic. In the tile it catches 30 of
 30 and 19 of 20 in control logic. The survivor held the tile's register
 request valid at 1, which cannot be seen from the top, because the hub raises
-``reg_sel`` only together with ``reg_valid``. The tile's testbench therefore
-holds a second tile whose register bus it drives itself, from
+``reg_sel`` only together with ``reg_valid``. A tile-level testbench of its
+own (``mdf_tile_bus_tb``, run by sign-off as an extra bench of the tile)
+therefore drives one tile's register bus from
 ``tests/cases/tile_bus_select_alone.hex``, with ``reg_sel`` raised without
-``reg_valid`` among other cases, during its ``registers`` run. That mutant is
-now caught, and the tile's control mutants stand at 20 of 20. Line and branch coverage are
+``reg_valid`` among other cases. That mutant is now caught, and the tile's
+control mutants stand at 20 of 20. Sign-off leaves extra benches out at a
+release, where the figure is 19 of 20 against a bar of 14. A second tile in
+the main testbench was tried first, but the power check then took its
+stopped clock for the workload's. Line and branch coverage are
 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1).
 
 .. list-table::

@@ -240,12 +240,6 @@ module mdf_tb;
     .scan_out     (scan_out)
   );
 
-`ifdef MDF_TILE_BUS
-  mdf_tile_bus_test u_tile_bus (
-    .core_clk (core_clk)
-  );
-`endif
-
   // checking state
   mdf_predictor predictor;
   bit           tracking;

@@ -1,12 +1,13 @@
 `timescale 1ns/1ps
 
 module mdf_tile_bus_test (
-  input logic core_clk
+  input  logic core_clk,
+  output bit   done,
+  output int   errors
 );
 
   import mdf_model_pkg::*;
 
-  localparam string CASE_FILE = "tests/cases/tile_bus_select_alone.hex";
   localparam int CASES_MAX = 256;
   localparam int RESET_CYCLES = 6;
   localparam int SETTLE_CYCLES = 4;
@@ -22,13 +23,9 @@ module mdf_tile_bus_test (
   } bus_cycle_t;
 
   bit [43:0]  cases [CASES_MAX];
-  bit         active;
-  bit         done;
-  bit         clock_on;
-  int         errors;
+  string      case_file;
 
   // tile pins
-  logic         tile_clk;
   logic         tile_rst_n;
   logic         reg_valid;
   logic         reg_sel;
@@ -43,14 +40,10 @@ module mdf_tile_bus_test (
   logic [7:0]   egr_error;
   logic [15:0]  scan_out;
 
-  // the clock stops in every other run and changes only while core_clk is low
-  assign tile_clk = core_clk & clock_on;
-
   // The hub raises a tile's select only together with the request valid, so
-  // this second tile is driven on its own pins to take the two apart. It runs
-  // during +test=registers only.
+  // the tile is driven on its own pins to take the two apart.
   mdf_tile tile (
-    .core_clk        (tile_clk),
+    .core_clk        (core_clk),
     .core_rst_n      (tile_rst_n),
     .spine_data      (512'd0),
     .spine_valid     (16'd0),
@@ -143,7 +136,7 @@ module mdf_tile_bus_test (
 
     foreach (cases[i])
       cases[i] = '1;
-    $readmemh(CASE_FILE, cases);
+    $readmemh(case_file, cases);
     while (count < CASES_MAX) begin
       bus_cycle_t line = cases[count];
       if (line.past_end)
@@ -151,7 +144,7 @@ module mdf_tile_bus_test (
       count++;
     end
     if (count == 0) begin
-      fail($sformatf("no bus cycles read from %s", CASE_FILE));
+      fail($sformatf("no bus cycles read from %s", case_file));
       return;
     end
 
@@ -166,7 +159,6 @@ module mdf_tile_bus_test (
     tile_rst_n = 0;
     drive(idle);
     @(negedge core_clk);
-    clock_on = 1;
     repeat (RESET_CYCLES)
       @(negedge core_clk);
     tile_rst_n = 1;
@@ -195,27 +187,17 @@ module mdf_tile_bus_test (
   endtask
 
   initial begin
-    string test_name;
+    string case_name;
 
-    active = 0;
     done = 0;
-    clock_on = 0;
     errors = 0;
     tile_rst_n = 0;
     drive('0);
-    if ($value$plusargs("test=%s", test_name) && test_name == "registers") begin
-      active = 1;
-      run_cases();
-      clock_on = 0;
-      done = 1;
-      if (errors != 0)
-        $error("BENCH FAIL tile bus: %0d errors", errors);
-    end
-  end
-
-  final begin
-    if (active && !done)
-      $display("BENCH FAIL tile bus: the run ended before the case file did");
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "tile_bus_select_alone";
+    case_file = {"tests/cases/", case_name, ".hex"};
+    run_cases();
+    done = 1;
   end
 
 endmodule
