@@ -11,6 +11,11 @@ proc scan_cell_clock {inst} {
   return [get_name [lindex $clocks 0]]
 }
 
+# first stages of the project's synchronizers (mdf_sync, mdf_reset_sync)
+proc is_first_stage {inst} {
+  return [string match {*_sync.stage1*} [$inst getName]]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -106,6 +111,24 @@ proc stitch_scan_chains {chains axis} {
       lappend path [list [scan_cell_clock $inst] $inst]
     }
     set path [lsort -index 0 $path]
+
+    # A chain that ends on a synchronizer's first stage would put the scan-out
+    # port behind a metastable flop, so the last cell of the same clock that is
+    # no first stage is moved to the end.
+    set last [expr {[llength $path] - 1}]
+    if {[is_first_stage [lindex $path $last 1]]} {
+      set clock [lindex $path $last 0]
+      set swap $last
+      while {$swap >= 0 && ([lindex $path $swap 0] ne $clock || [is_first_stage [lindex $path $swap 1]])} {
+        incr swap -1
+      }
+      if {$swap < 0} {
+        error "scan: chain $chain has no cell to end on other than a synchronizer's first stage"
+      }
+      set moved [lindex $path $swap]
+      set path [linsert [lreplace $path $swap $swap] end $moved]
+      puts "scan: chain $chain now ends on [[lindex $moved 1] getName]"
+    }
 
     lassign [lindex $ordered $chain] position scan_in scan_out
     set bterm [$block findBTerm $scan_in]

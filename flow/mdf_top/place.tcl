@@ -33,39 +33,6 @@ if {$longest > 1.05 * $shortest} {
   error "place: top chains of $shortest to $longest flip-flops differ by more than 5%"
 }
 
-# a chain must not end on a synchronizer's first stage, which the common
-# stitch does not avoid; the nearest cell before such an end that is no
-# first stage moves to the end of its chain
-foreach pair $chains {
-  set port [$block findBTerm [lindex $pair 1]]
-  set end_net [$port getNet]
-  set first ""
-  foreach iterm [$end_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "QN"} {
-      set first [$iterm getInst]
-    }
-  }
-  if {![string match {*_sync.stage1*} [$first getName]]} {
-    continue
-  }
-  set moved [[[[$first findITerm SI] getNet] getFirstOutput] getInst]
-  while {[string match {*_sync.stage1*} [$moved getName]]} {
-    set first $moved
-    set moved [[[[$first findITerm SI] getNet] getFirstOutput] getInst]
-  }
-  if {![string match SDFH* [[$moved getMaster] getName]]} {
-    error "place: no scan flip-flop to end [lindex $pair 1] before [$first getName]"
-  }
-  set chain_in [[$moved findITerm SI] getNet]
-  set moved_net [[$moved findITerm QN] getNet]
-  [$first findITerm SI] disconnect
-  [$first findITerm SI] connect $chain_in
-  [$moved findITerm SI] disconnect
-  [$moved findITerm SI] connect $end_net
-  $port disconnect
-  $port connect $moved_net
-  puts "place: [lindex $pair 1] now ends on [$moved getName]"
-}
 global_connect
 
 # the chain ends and lockup latches change what the constraints select
