@@ -1,7 +1,7 @@
 set build $::env(TILE_BUILD)
 set_thread_count 8
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # fill
 # every row is filled, decaps first, and each Vt has its own fillers because the implant of a

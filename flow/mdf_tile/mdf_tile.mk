@@ -27,7 +27,7 @@ define tile_stamp
 endef
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-checks tile-floorplan-check tile-early \
-        tile-ci tile-cts tile-grt tile-route tile-gds tile-abstract tile-ir tile-images tile-signoff \
+        tile-ci tile-cts tile-grt tile-eco tile-route tile-gds tile-abstract tile-ir tile-images tile-signoff \
         tile-clean FORCE
 FORCE:
 
@@ -148,9 +148,20 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/stamps/route
 	$(call TILE_OPENROAD,route,$(TILE_FLOW)/route.tcl)
 	@grep -a "DRT-0199" $(TILE_BUILD)/logs/route.log | tail -n 3
 
+# timing and electrical repair on the extracted routed tile
+$(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/5_2_route.odb FORCE
+	$(call tile_stamp,$(TILE_BUILD)/5_2_route.odb flow/common/eco.tcl $(TILE_FLOW)/eco_settings.tcl \
+	  $(TILE_FLOW)/settings.tcl $(TILE_KIT) $(TILE_SDC))
+
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/stamps/eco
+	ECO_SETTINGS=$(TILE_FLOW)/eco_settings.tcl $(call TILE_OPENROAD,eco,flow/common/eco.tcl)
+	@cat $(TILE_BUILD)/reports/eco.rpt
+
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
+
 # fill, the final database and netlist
-$(TILE_BUILD)/stamps/final: $(TILE_BUILD)/5_2_route.odb FORCE
-	$(call tile_stamp,$(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/final.tcl)
+$(TILE_BUILD)/stamps/final: $(TILE_BUILD)/5_3_eco.odb FORCE
+	$(call tile_stamp,$(TILE_BUILD)/5_3_eco.odb $(TILE_FLOW)/final.tcl)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/stamps/final
 	$(call TILE_OPENROAD,final,$(TILE_FLOW)/final.tcl)
@@ -166,7 +177,10 @@ TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TILE_PLATFORM)/lef/a
   $(TILE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_GDS_CELLS = $(TILE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TILE_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
+$(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/6_final.def FORCE
+	$(call tile_stamp,$(TILE_BUILD)/6_final.def $(TILE_LEFS) $(TILE_GDS_CELLS))
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
 	/usr/bin/time -f "%e s" -o $(TILE_BUILD)/logs/gds.time klayout -zz -rd design_name=mdf_tile \

@@ -30,7 +30,7 @@ define top_stamp
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-bumps top-ir-early top-images top-all \
-        top-cts top-grt top-route top-gds top-abstract top-signoff top-clean
+        top-cts top-grt top-eco top-route top-gds top-abstract top-signoff top-clean
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -121,9 +121,20 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 	$(call TOP_OPENROAD,route,$(TOP_FLOW)/route.tcl)
 	@grep -a "DRT-0199" $(TOP_BUILD)/logs/route.log | tail -n 3
 
+# timing and electrical repair on the extracted routed top
+$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl $(TOP_FLOW)/eco_settings.tcl \
+	  $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_VIEWS))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
+	ECO_SETTINGS=$(TOP_FLOW)/eco_settings.tcl $(call TOP_OPENROAD,eco,flow/common/eco.tcl)
+	@cat $(TOP_BUILD)/reports/eco.rpt
+
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+
 # fill, the final database and netlist
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_3_eco.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(call TOP_OPENROAD,final,$(TOP_FLOW)/final.tcl)
@@ -138,7 +149,10 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap
 TOP_GDS_CELLS = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(abspath build/mdf_tile/6_final.gds)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/mdf_tile/6_final.gds
+$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.def build/mdf_tile/6_final.gds FORCE
+	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_LEFS) $(TOP_GDS_CELLS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 	/usr/bin/time -f "%e s" -o $(TOP_BUILD)/logs/gds.time klayout -zz -rd design_name=mdf_top \
@@ -166,11 +180,17 @@ $(TOP_BUILD)/views/mdf_top_typical.lib: $(TOP_BUILD)/stamps/abstract | $(TOP_BUI
 top-abstract: $(TOP_VIEW_LIBS)
 
 # pictures of the placed top
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/images.tcl
+$(TOP_BUILD)/stamps/images: $(TOP_BUILD)/3_place.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/images.tcl)
+
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/stamps/images
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,images,$(TOP_FLOW)/images.tcl)
 
 # pictures of the routed top
-$(TOP_BUILD)/reports/route_wires.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/images_route.tcl
+$(TOP_BUILD)/stamps/images_route: $(TOP_BUILD)/6_final.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_FLOW)/images_route.tcl)
+
+$(TOP_BUILD)/reports/route_wires.png: $(TOP_BUILD)/stamps/images_route
 	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(TOP_FLOW)/images_route.tcl \
 	  > $(TOP_BUILD)/logs/images_route.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/images_route.log; false; }
 	@test -s $@ || { grep GUI-0078 $(TOP_BUILD)/logs/images_route.log; false; }
