@@ -838,7 +838,11 @@ end, through two levels of the OR tree. With the hub's answer mux in the same
 cycle it missed setup by 29.6 ps. The hub therefore registers the combined
 read data as it arrives, at edge ``e + 2`` (*Interface of ambergris-mdf*,
 section "Tile register bus"), and answers the bridge one cycle later, so the
-mux is no longer on that path. The hold misses at FF on the egress outputs are repaired with the
+mux is no longer on that path. With the capture registers in the hub at the
+east end, tile 0's read data still missed setup by 37.0 ps at SS after
+routing (run S1), so the 32 capture registers are placed in a region at the
+middle of the strip. No column is then more than about 200 um away, and the
+registered word has a whole cycle to reach the hub's answer mux. The hold misses at FF on the egress outputs are repaired with the
 clock tree, not before it.
 
 The tile's own tree is built from its ``core_clk`` pin, and its insertion at
@@ -973,9 +977,12 @@ stage of a synchronizer.
 
 The chains of each level are within 5% of each other in length. The top's
 chains are grouped at the west end (S1, parsers, S2) and the east end (AHB
-slave, bridge, hub). A top chain that passes from the ``hclk`` domain to
-``core_clk`` gets a lockup latch there, because the two clocks arrive in phase
-at their ports but with different insertion. The top has 7 lockup latches
+slave, bridge, hub). Within a chain the flip-flops of ``core_clk`` come
+first and those of ``hclk`` after them, and a lockup latch clocked by
+``core_clk`` stands where the chain passes from one to the other, because the
+two clocks arrive in phase at their ports but with different insertion. No
+chain ends on the first stage of a synchronizer: the common stitch moves the
+nearest other flip-flop of the same clock to the chain's end. The top has 7 lockup latches
 (run P3). Over all 136 chains of the die the lengths are 261 to 288, the
 longest 10.3% above the shortest. This spread is reported and not limited.
 

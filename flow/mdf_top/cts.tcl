@@ -128,6 +128,53 @@ repair_timing -setup -repair_tns 100
 # route then detours (run S1), so the kit's delay cells, which the platform
 # bars, are freed for it: each gives the delay of several buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# what hold repair is given, by where the paths start
+set out [open $reports/cts_hold_before_repair.txt w]
+foreach {group from} [list src_ [get_ports src_*] s1 [get_pins -quiet u_spine.*s1_*/CLK] \
+                        scan_in [get_ports scan_in*]] {
+  set paths [find_timing_paths -from $from -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set worst [expr {[llength $paths] ? [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]] : "none"}]
+  puts $out [format "%-8s %6d failing endpoints at FF, worst %s ps" $group [llength $paths] $worst]
+}
+close $out
+report_checks -path_delay min -corner fast -from [get_ports src_*] -format full_clock_expanded \
+  > $reports/cts_hold_src_path.txt
+# Input ports count from the mean arrival with no credit for a shared clock
+# path, so a capture register behind the whole insertion (about 330 ps at FF)
+# misses hold by the 10% of derates on it (run S1: 2,300 hold buffers at the
+# west end, which overflowed its global route). Each input's own port buffer
+# becomes the smallest delay cell that gives the hold margin, and repair adds
+# cells only where the largest is not enough. The scan inputs that feed a
+# tile keep 15 ps, because flat timing reads hold inside a tile about 5 ps
+# worse than its views do (run S2).
+set delay_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_L}]
+set swapped [dict create]
+foreach port [get_ports -quiet {src_* scan_in* core_rst_n}] {
+  set margin [expr {[string match scan_in* [get_full_name $port]] ? 15.0 : 10.0}]
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set output [get_pins [$buffer getName]/Y]
+  if {[get_property $output slack_min] >= $margin} {
+    continue
+  }
+  foreach cell $delay_cells {
+    replace_cell [$buffer getName] $cell
+    if {[get_property $output slack_min] >= $margin} {
+      break
+    }
+  }
+  dict incr swapped [[$buffer getMaster] getName]
+}
+puts "cts: port buffers swapped for delay cells: $swapped"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement

@@ -310,8 +310,12 @@ if {[llength $unplaced] > 0} {
 # and the others follow it, and a region there packed the logic so tightly
 # that the global route detoured the spine.
 set east_registers {}
+set capture_registers {}
 foreach cell [get_cells {u_ahb_slave.* u_bridge.* u_hub.*}] {
-  if {![string match {u_hub.window_*_copy*} [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  if {[string match {u_hub.tile_rdata_q*} $name]} {
+    lappend capture_registers [sta::sta_to_db_inst $cell]
+  } elseif {![string match {u_hub.window_*_copy*} $name]} {
     lappend east_registers $cell
   }
 }
@@ -351,5 +355,27 @@ foreach inst $east_members {
 }
 puts [format "floorplan: east logic region %.1f to %.1f um, %d registers and %d other cells, %.1f um2" \
   $east_low $east_high [llength $east_registers] [expr {[llength $east_members] - [llength $east_registers]}] $east_area]
+
+# read data capture
+# The hub's read data registers take the OR of all eight tiles, and from the
+# east end the west column's read data missed setup by 37 ps (run S1). In the
+# middle of the strip each column is at most two column pitches away, and the
+# registered word then has a whole cycle to reach the hub's answer mux. The
+# region lies just east of the middle, so that all of them join one clock
+# zone (the third column's).
+if {[llength $capture_registers] != 32} {
+  error "floorplan: expected 32 read data registers in the hub, found [llength $capture_registers]"
+}
+set capture_low [expr {$die_width / 2 + $halo}]
+set capture_high [expr {$capture_low + 2 * $channel}]
+set region [odb::dbRegion_create $block read_capture]
+odb::dbBox_create $region [expr {round($capture_low * $dbu)}] [expr {round($region_low * $dbu)}] \
+  [expr {round($capture_high * $dbu)}] [expr {round($region_high * $dbu)}]
+set group [odb::dbGroup_create $region read_capture]
+foreach inst $capture_registers {
+  $group addInst $inst
+}
+puts [format "floorplan: read capture region %.1f to %.1f um, %d registers" \
+  $capture_low $capture_high [llength $capture_registers]]
 
 write_db $build/2_floorplan.odb

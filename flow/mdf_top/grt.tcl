@@ -30,24 +30,25 @@ unset_case_analysis [get_ports scan_en]
 
 # repair on the routed wires
 estimate_parasitics -global_routing
-# Detailed routing and extraction moved the routed trial's slews up to 25 ps
-# past the 320 ps limit, setup on the reset's fanout by 6 ps and hold at the
-# tiles' scan inputs by 6 ps, so the repair here keeps margins for them (the
-# slew and capacitance margins are in percent).
-repair_design -slew_margin 12 -cap_margin 12
+# Detailed routing and extraction moved slews up to 25 ps past the 320 ps
+# limit with a 12% margin here (runs S1 and S2, on the read data OR tree and
+# the source lanes' gating), setup on the reset's fanout by 6 ps and hold at
+# the tiles' scan inputs by 6 ps, so the repair here keeps margins for them
+# (the slew and capacitance margins are in percent).
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 15
-# The source lanes' hold repair fills the west end of the strip, where the
-# route then detours (run S1), so the kit's delay cells, which the platform
-# bars, are freed for it: each gives the delay of several buffers.
+# The kit's delay cells, which the platform bars, are freed for hold repair,
+# because each gives the delay of several buffers. S1 leads the mean arrival,
+# so the source inputs need none (in run S1, with S1 at the mean, they took
+# about 2,300 and overflowed the west end's global route).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 detailed_placement
 
-# The repaired nets are routed again from scratch. An incremental route of
-# them ran in its maze stage for over 20 minutes without an end, and the new
-# route ran out of its 50 extra iterations on a few edges. The detailed
-# router clears such overflow, so it is allowed here and reported.
-global_route -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+# The repaired nets are routed again from scratch, because an incremental
+# route of them ran in its maze stage for over 20 minutes without an end.
+# Overflow stops the flow here rather than going to the detailed router.
+global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 global_connect
 
 write_db $build/5_1_grt.odb
