@@ -262,10 +262,48 @@ if {[llength $unannotated] > $unannotated_limit} {
 }
 
 # constraints
-# the SDC counts its port budgets from the mean clock arrival at the registers, which it
-# reads only once the tree is built
+# The SDC counts its port budgets from the mean clock arrival at the registers, which it
+# reads only once the tree is built. The specification takes that mean over the top's own
+# registers, as the top's sign-off sees them with the tiles as macros, but in one flat
+# session the SDC's helper would also count the tiles' 36,700 registers. The core_clk
+# reference is therefore the top register nearest the mean of the top's own, at this corner.
+proc top_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[inside_tile [get_full_name $pin]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    fail "no top register of $clock for the port budgets' reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 1 [lmap item $arrivals {
+    list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]
+  }]] 0 0]
+  figure reference_${clock} [get_full_name $best]
+  figure reference_${clock}_mean_ps [format %.1f $mean]
+  return [list -clock $clock -reference_pin $best]
+}
+
+set sdc_text [read [open $sdc_file]]
+set pattern {[at_mean_arrival core_clk]}
+if {[string first $pattern $sdc_text] < 0} {
+  fail "$sdc_file no longer takes core_clk's reference from at_mean_arrival"
+}
+set flat_sdc $run_dir/[file tail $sdc_file]
+set out [open $flat_sdc w]
+puts -nonewline $out [string map [list $pattern {[top_reference core_clk]}] $sdc_text]
+close $out
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 figure seconds_to_constraints [expr {[clock seconds] - $start}]
 
