@@ -5,8 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault shown by a failing case, with its
 severity, the fix that the specification now carries, and the test or run that
 covers it. Rows 1 to 13 come from the first reading of the plan, rows 14 to 18
-from a second reading, rows 19 and 20 from writing the specification, and rows
-21 to 23 from the first runs. The last column names the run that now covers
+from a second reading, rows 19 and 20 from writing the specification, rows
+21 to 23 from the first runs, and rows 24 to 27 from a reading of a proposed
+change to the top's clock and read data capture by a reviewer new to the
+design, who worked the change against the requirements with concrete paths. The last column names the run that now covers
 each row and its result, or says that it has not been run yet. Runs are named
 as in the run records, and the testbench's runs in run B1 by their own names.
 Every testbench run passes on the RTL of both levels (B1).
@@ -232,9 +234,13 @@ stopped clock for the workload's. Line and branch coverage are
        first clock tree, and the tile's ``egr_`` budget is derived from it.
        S1 is clocked at the arrival of S2 and the tiles, which is the
        reference of both port budgets and is given to chip integration.
-     - Hold at FF is −3.0 ps on the egress outputs before the clock tree
-       (P1), to be repaired with the tree. Flat timing at SS and FF on the
-       routed design not run yet.
+     - The specification now limits the insertion to T5 and to S1 at SS and
+       FF and derives the egress and source budgets from it. Flat timing
+       judges the limits: in run S2 the greatest T5 insertion is 575.3 ps at
+       SS and 369.6 ps at FF, S1's 323.0 to 370.5 ps at FF, ``src_`` to S1
+       +185.3 ps of setup at SS and +0.1 ps of hold at FF, T5 to ``egr_``
+       +432.6 ps of setup at SS and +32.7 ps of hold at FF. The tile's
+       ``egr_`` output delay is still 370 ps against a derived 470 ps (open).
    * - 19
      - The top mesh was sized from the average bump current of the die. A
        tile draws about 2.3 W/mm² against 1.7 for the die, so a VDD bump over
@@ -296,3 +302,48 @@ stopped clock for the workload's. Line and branch coverage are
      - The word delay in force is held limited to ``EQ_DEPTH``, and the
        waiting bit compares the limited value.
      - ``lost_end``. Passes (B1).
+   * - 24
+     - Leading S1 on a branch of its own moves the hold miss downstream. A
+       proposal hung S1 on the trunk's root, 70 ps ahead of the tiles'
+       flip-flops at SS, so that the ``src_`` inputs would meet hold without
+       delay cells. S1 feeds 1,088 endpoints in S2 and the parsers, about 880
+       of them through one gate, and with the shared clock path cut at the
+       root they would miss hold by about 45 to 70 ps at FF. The reset into
+       S1 would lose about 110 ps of setup, and the 72 scan links out of S1
+       would miss hold in both modes.
+     - high
+     - Not taken. S1 stays in zone 0 with S2. The ``src_`` and ``scan_in``
+       port buffers are delay cells chosen per port for their hold
+       (specification, "Clock insertion at the ports").
+     - Run S2: 640 port buffers as delay cells and 212 hold buffers, where
+       run S1 had about 2,300 hold buffers, and global route ends with no
+       overflow. Sign-off hold at FF −0.06 ps on one ``src_`` input before the
+       ECO stage (S2).
+   * - 25
+     - The hub's read data capture registers, placed in a region at the
+       middle of the strip, straddled the boundary between clock zones 1 and
+       2, so they would have been clocked from two columns with only the
+       trunk's centre buffer in common.
+     - medium
+     - The region lies just east of the middle, so all 32 registers join
+       zone 2.
+     - Run S2: setup +74.9 ps at SS over the whole top, where tile 0's read
+       data had missed by 37.0 ps (S1).
+   * - 26
+     - Flat timing took the port budgets' reference from a mean over every
+       register of the die, the tiles' 36,700 included, while the
+       specification and the top's sign-off take the top's own registers.
+     - medium
+     - Flat timing reads the top's reference register (see *Flat timing
+       across the hierarchy*).
+     - Run S2: on the same databases hold at FF read −13.9 ps before and
+       −5.2 ps after the change, the latter at the tiles' first scan
+       flip-flops, which the top now keeps 15 ps of hold for.
+   * - 27
+     - The tile's ``egr_`` output delay of 370 ps was set before the top's
+       trunk existed. Derived as the specification asks, from the greatest
+       T5 insertion, it is about 470 ps.
+     - low
+     - Open. The whole path is read in flat timing, at +432.6 ps of setup at
+       SS (S2), so nothing fails meanwhile.
+     - Not yet changed in the tile's constraints.

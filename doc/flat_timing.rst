@@ -77,7 +77,16 @@ without parasitics stop the run, and the list is kept in ``unannotated.txt``.
 
 The SDC is read with ``clock_tree_built`` set, so that its port budgets count
 from the mean clock arrival at the registers, and every clock is then
-propagated. In this flat view that mean includes the tiles' registers.
+propagated. The specification takes that mean over the top's own registers,
+as the top's sign-off does with the tiles as macros. In one flat session the
+SDC's helper would count the tiles' 36,700 registers as well, which put the
+reference about 10 ps early at FF and read the ``src_`` and tile scan hold
+8 to 9 ps worse than the top's own sign-off (run S2). The script therefore
+reads a copy of the SDC in which ``core_clk``'s reference is the top register
+nearest the mean of the top's own registers at the session's corner. The
+register and the mean go to the summary as ``reference_core_clk`` and
+``reference_core_clk_mean_ps``. The run stops if the SDC no longer takes that
+reference from ``at_mean_arrival``.
 
 Results
 -------
@@ -111,6 +120,11 @@ figures are judged against 0 ps of slack, each on a line of its own::
    * - ``t5_insertion_min_ps``, ``t5_insertion_max_ps``
      - least and greatest clock insertion to the T5 registers over all eight
        tiles, one pair a tile as well
+   * - ``t5_insertion_room_ps``, ``s1_insertion_room_ps``,
+       ``s1_insertion_floor_ps``
+     - room under the specification's greatest insertion to T5 and to S1
+       (620 ps at SS, 400 ps at FF) and above its least insertion to S1
+       (300 ps at FF), judged
    * - ``seconds``, ``status``
      - run time, and ``pass``, ``fail`` or ``error:`` with the reason
 

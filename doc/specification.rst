@@ -930,15 +930,53 @@ measured rather than assumed, because the trunk and the tile's tree do not
 scale alike between corners. The tile's tree alone grows by a factor of 1.67
 from FF to SS. These rules follow:
 
-* S1's clock arrival is planned, not left to the tree. S1 takes the arrival
-  of S2, the hub and the tiles' T1, so that arrival is the reference for both
-  port groups and the S1 to S2 step needs no hold repair.
-* A maximum insertion from the ``core_clk`` port to any T5 at SS is set after
-  the top's clock tree. The tile's ``egr_`` output delay is derived from it as
-  330 ps plus the top's egress wire and port buffer, plus the largest T5
-  insertion less the reference arrival. The 550 ps egress budget is thereby
-  shared between that difference, the top's egress path and the tile's own T5
-  to pin path.
+* S1 takes the arrival of S2, the hub and the tiles' T1 (zone 0), so that
+  arrival is the reference for both port groups and the S1 to S2 step needs
+  no hold repair. The input delay counts from a reference register with no
+  credit for the clock path that it shares with S1, so S1 sees the 10% of
+  derates on its whole insertion (about 33 ps at FF) as a hold requirement.
+  Each ``src_`` and ``scan_in`` port buffer is therefore a delay cell (HB1 to
+  HB4), the smallest that leaves 10 ps of hold (15 ps for scan inputs that
+  enter a tile), chosen after the clock tree is built. In run S2 that took
+  640 port buffers and 212 hold buffers, where in run S1 hold repair had put
+  about 2,300 buffers at the west end and overflowed its global route. A lead
+  of S1 on its own branch from the trunk's root was weighed and rejected: it
+  moves the same hold requirement onto the 1,088 S1 to S2 and parser
+  endpoints and onto S1's reset and scan paths (design review, row 24).
+* The insertion from the ``core_clk`` port is limited as below. Flat timing
+  judges each limit at its corner.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - insertion
+       - SS
+       - FF
+       - run S2
+     * - greatest to any T5
+       - 620 ps
+       - 400 ps
+       - 575.3 ps SS, 369.6 ps FF
+     * - greatest to S1
+       - 620 ps
+       - 400 ps
+       - 577.2 ps SS, 370.5 ps FF
+     * - least to S1
+       -
+       - 300 ps
+       - 323.0 ps FF
+
+* The egress budget from T5 is (941 − 330 − 30) / 1.05 less the greatest T5
+  insertion above the reference, which is 82 ps at SS with the limit above
+  and a reference of 538 ps (run S2), so T5's clock-to-output, the tile's T5
+  to pin path, the top's egress wire and its port buffer share about 470 ps.
+  The tile's own ``egr_`` output delay is derived from it as 330 ps plus the
+  top's egress path (about 60 ps) plus those 82 ps, about 470 ps. The tile's
+  constraints still carry 370 ps, 100 ps looser than that. Flat timing reads
+  the whole path at +432.6 ps of setup at SS (S2), so nothing fails, but the
+  tile's value is to be brought to the derived one.
+* The source budget is 500 ps from the reference less S1's insertion above
+  it, and flat timing reads +185.3 ps at SS and +0.1 ps of hold at FF (S2).
 * The least insertion to S1 (at FF) and the greatest to T5 (at SS) are given
   with the hand-off views, because the PCS and the serializers must be clocked
   at that arrival. Counted from the ``core_clk`` port edge instead, ``src_``
@@ -946,7 +984,7 @@ from FF to SS. These rules follow:
   ``egr_`` would lose the full T5 insertion.
 
 Flat timing at SS and FF on the routed design checks these budgets with the
-insertion of both levels included. It has not been run yet.
+insertion of both levels included (see *Flat timing across the hierarchy*).
 
 Scan
 ----

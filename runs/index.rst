@@ -165,7 +165,8 @@ holds the figures of the last recorded sign-off run.
      - README, ``signoff/pending``
    * - T7
      - tile, fanout limit 32
-     - sign-off: FAIL (DRC, LVS, not yet read); slew passes
+     - sign-off: FAIL (DRC, LVS, reports lost with the machine, never read);
+       slew passes
      - n/a
      - n/a
      - n/a
@@ -173,4 +174,26 @@ holds the figures of the last recorded sign-off run.
      - DRC fails
      - outline as T3
      - ``70c8318``
-     - ``signoff/pending``
+     - ``t8_s2_closure.rst``
+   * - T8
+     - tile, T7's flow built again
+     - sign-off: every check but the pending rows passes, DRC and LVS clean
+     - +98.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 61.1% placed, 64.2% routed
+     - ``70c8318``
+     - ``t8_s2_closure.rst``
+   * - S2
+     - top over T8, delay-cell port buffers, read capture mid-strip
+     - route, then timing and electrical sign-off checks and flat timing
+     - +74.9
+     - 0
+     - -0.06
+     - 0
+     - 0 (router)
+     - 19,011 cells at global route
+     - ``70c8318``
+     - ``t8_s2_closure.rst``

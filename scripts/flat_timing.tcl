@@ -420,9 +420,9 @@ set source_registers [get_pins -quiet u_spine.*s1_*/CLK]
 if {![llength $source_registers]} {
   fail "no S1 registers in u_spine"
 }
-lassign [insertion $source_registers] least greatest
-figure s1_insertion_min_ps [format %.1f $least]
-figure s1_insertion_max_ps [format %.1f $greatest]
+lassign [insertion $source_registers] least_s1 greatest_s1
+figure s1_insertion_min_ps [format %.1f $least_s1]
+figure s1_insertion_max_ps [format %.1f $greatest_s1]
 
 # T5 is the register that drives the tile's egr_ outputs
 set all_least {}
@@ -441,6 +441,17 @@ foreach tile $tiles {
 }
 figure t5_insertion_min_ps [format %.1f [tcl::mathfunc::min {*}$all_least]]
 figure t5_insertion_max_ps [format %.1f [tcl::mathfunc::max {*}$all_greatest]]
+
+# insertion limits of the specification (Clock insertion at the ports), as the room left
+# under each maximum and above the least insertion to S1 at FF
+set limits [dict create SS {t5_max 620 s1_max 620} FF {t5_max 400 s1_max 400 s1_min 300}]
+foreach {name limit} [dict get $limits $corner] {
+  switch $name {
+    t5_max { check t5_insertion_room_ps [format %.1f [expr {$limit - [tcl::mathfunc::max {*}$all_greatest]}]] }
+    s1_max { check s1_insertion_room_ps [format %.1f [expr {$limit - $greatest_s1}]] }
+    s1_min { check s1_insertion_floor_ps [format %.1f [expr {$least_s1 - $limit}]] }
+  }
+}
 
 # verdict
 figure seconds [expr {[clock seconds] - $start}]
