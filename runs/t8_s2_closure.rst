@@ -121,8 +121,36 @@ S2's flat hold misses are at the tiles' first scan flip-flops behind
 −5.2 ps), which the top's own sign-off passes with the tile's view. Hold inside
 a tile reads about 5 ps worse flat, so the port buffers of scan inputs now
 keep 15 ps. The remaining slew and hold misses are left to the ECO stage on the
-routed database, which S2 did not have when it was routed. Its trial on S2's
-routed top repaired 17 slew and 19 hold violations.
+routed database, which S2 did not have when it was routed. A trial of the
+stage on S2's routed top, timed by OpenROAD on its own extraction with
+``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup at SS
+     - +74.9 ps
+     - +80.6 ps
+   * - hold at FF
+     - +0.1 ps
+     - +4.1 ps
+   * - slew violations
+     - 37
+     - 2 (read data OR gates, 327 and 324 ps)
+   * - cells added, nets changed
+     -
+     - 36, 72
+   * - router DRC, antennas
+     -
+     - 0, 0
+
+The stage took 2,262 s, most of it the detailed route, which routes every net
+again from its guides: with only the changed nets' wires removed, the router
+stopped on a pin of an untouched cell (DRT-1231). Its 5% slew margin left two
+pins over the limit after the new route.
 
 Not run in S2: DRC, LVS, power, IR, gate-level simulation and equivalence of
 the top, which the whole rebuild runs.
