@@ -167,13 +167,15 @@ if {!$needed} {
 }
 
 # repair
-# A fresh global route gives the repair its wire estimate for the nets that it changes. Every
-# other net keeps its extracted parasitics, which are read again over the estimate.
+# A fresh global route is the base for the incremental route below. The nets that the repair
+# changes are estimated from placement, because the resizer could not build a tree from the
+# global route of one three-pin net and stopped (RSZ-0074, run S3). Every other net keeps its
+# extracted parasitics, which are read again over the estimate.
 set cells_before [cell_snapshot]
 set nets_before [net_snapshot]
 pin_access
 global_route -congestion_report_file $reports/eco_congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach scene [list $eco_slow $eco_fast] {
   read_spef -corner $scene $build/5_2_route.spef
 }

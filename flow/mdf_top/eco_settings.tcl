@@ -7,12 +7,13 @@ set eco_sdc constraints/mdf_top.func.sdc
 set eco_free_ports {scan_en}
 
 # margins
-# Slew and capacitance are judged on extracted wires here, so 5% covers the nets that are
-# routed again. Hold repair may use the kit's delay cells, as in the top's own flow.
+# Slew and capacitance are judged on extracted wires here. With a 5% margin two read data pins
+# came out of the new route up to 7 ps over the limit (run S2), so the top keeps 15%. Hold
+# repair may use the kit's delay cells, as in the top's own flow.
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_slew_margin 5
-set eco_cap_margin 5
+set eco_slew_margin 15
+set eco_cap_margin 10
 set eco_hold_cells {HB*xp67_ASAP7_75t_*}
 
 proc set_eco_layers {} {
