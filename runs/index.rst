@@ -197,3 +197,16 @@ holds the figures of the last recorded sign-off run.
      - 19,011 cells at global route
      - ``70c8318``
      - ``t8_s2_closure.rst``
+   * - S3, S4
+     - both levels, ``make signoff`` in a clean clone, continued at
+       ``cf1ceb3`` after the top's ECO stage stopped
+     - tile SIGNOFF PASS; top FAIL (slack, electrical, without its ECO
+       stage), record open
+     - top +83.2, tile +98.3
+     - 0
+     - top -12.7, tile +4.5
+     - 0
+     - 0
+     - top 18,983 cells; tile 7,446.9 um2, 61.1% placed, 64.2% routed
+     - ``70c8318``
+     - ``s3_s4_rebuild.rst``

@@ -13,7 +13,7 @@ the register bridge and hub, and a registered spine. It carries eight copies
 of one hardened tile, `mdf_tile`, each of which drives eight egress ports
 through a crossbar, filters, skew equalizers and counters.
 
-![the routed top over eight routed tiles, run S1](runs/images/top_route.png)
+![the routed top over eight routed tiles, run S4](runs/images/top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -22,39 +22,51 @@ records are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Figures from the whole rebuild S1: `make signoff` in a clean clone of commit
-`1f78b1e`, with the top's flow brought to commit `270c8be` before the top
-was built (record in runs/index.rst). The RTL is that of commit `70c8318`.
-**The design is not signed off**: the tile under the top fails slew, and the
-top's own run fails the items listed in `signoff/pending`.
+Figures from the whole rebuild S3 and S4: `make signoff` in a clean clone of
+commit `509b925`, continued in the same clone at commit `cf1ceb3` after the
+top's ECO stage stopped (record in runs/s3_s4_rebuild.rst). The RTL is that
+of commit `70c8318`. **The tile is signed off (SIGNOFF PASS); the top is
+not**: its ECO stage stopped with nets left unrouted, and the top's figures
+below are those of its routed database without that stage, which fails
+hold and slew.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, source lane to egress | at most 8 cycles | 7 cycles | S1 |
-| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S1 |
-| tile sign-off | SIGNOFF PASS | FAIL: slew 360 ps at FF on a 90-pin crossbar select | S1 (tile T5) |
-| tile setup / hold, routed | 0 or better | +91.0 ps / +6.0 ps | S1 |
-| tile static IR drop, power virus | at most 0.4% | 0.178% at 16.1 mW | S1 |
-| tile outline, utilization | 2:1, 62% | 122.04 x 61.02 um, 64.3% routed | S1 |
-| top sign-off | SIGNOFF PASS | FAIL: slack, electrical, structure, crossings, record; levels open | S1 |
-| top setup / hold, routed | 0 or better | -37.0 ps / -2.4 ps | S1 |
-| top static IR drop, power virus | at most 1.2% | 0.443% at 152.6 mW | S1 |
-| top DRC, LVS | clean | clean | S1 |
-| top die, channels | channels at most 10 um | 526.2 x 167.9 um (88,366 um2), channels 7.56 um | S1 |
-| top cells | estimate 16,000 | 9,643 synthesized, 19,547 placed | S1 |
-| SLVT share | at most 32% | tile 16.0%, top 6.0% | S1 |
-| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S1 |
-| clock-buffer drop, both levels | at most 1.6% | 0.423% VDD, 0.456% VSS | S1 |
-| any cell, both levels | at most 2.4% | 0.423% VDD, 0.456% VSS | S1 |
-| flat timing, both levels | 0 or better | setup -46.5 ps SS, hold -15.5 ps FF; S2 to T1 hold +29.9 ps FF | S1 |
-| scan shift simulation, 136 chains | every chain shifts | pass | S1 |
-| four-state simulation | no unknown control output | pass | S1 |
-| coverage | 90% lines and branches | tile 95.1% / 93.3% | S1 |
+| latency, source lane to egress | at most 8 cycles | 7 cycles | S3 |
+| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S3 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | S3 |
+| tile setup / hold, routed | 0 or better | +98.3 ps SS / +4.5 ps FF | S3 |
+| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | S3 |
+| tile utilization | 62% placed, within a point | 61.1% placed, 64.2% routed | S3 |
+| tile static IR drop, power virus | share of 0.4% | 0.190% at 16.02 mW | S3 |
+| top sign-off | SIGNOFF PASS | FAIL: slack, electrical; record open | S4 |
+| top setup / hold, routed | 0 or better | +83.2 ps SS / -12.7 ps FF (11 source inputs) | S4 |
+| top slew | at most 320 ps | 1 pin at 348 ps | S4 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean, pass | S4 |
+| top static IR drop, power virus | share of 1.2% | 0.449% VSS, 0.402% VDD at 151.7 mW | S4 |
+| top global route | no overflow | no overflow | S3 |
+| top die, channels | channels at most 10 um | 526.2 x 167.9 um, channels 7.56 um | S4 |
+| top cells | estimate 16,000 | 9,643 synthesized, 18,983 placed | S4 |
+| SLVT share | at most 32% | tile 15.7%, top 6.3% | S4 |
+| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S4 |
+| flat timing, both levels | 0 or better | setup +80.4 ps SS, hold -12.8 ps FF; S2 to T1 hold +30.3 ps FF | S4 |
+| insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 605.3 / 397.3 ps, met | S4 |
+| scan shift, 136 chains; four-state simulation | pass | pass, pass | S4 |
+| coverage | 90% lines and branches | tile 95.1% / 93.3% | S3 |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 (19 of 20 at a release) | S3 |
 
-`make signoff` was run in several invocations, because flow faults found
-on the way were fixed between them: the tile's stages took about 52 minutes,
-the top's stages 36 minutes (route 26 minutes), the top's sign-off 23 minutes
-(DRC most of it), and the own checks about 15 minutes on 8 threads.
+Static IR drop on the final databases of both levels, added at every
+instance and clock buffer: 0.437% VDD and 0.462% VSS at the workload's power,
+against shares of 1.6% at clock buffers and 2.4% at any cell. At 1.25 times
+that power the drop scales to 0.578% at clock buffers and at any cell,
+against the requirements' 2% and 3% per rail. The tile alone is 0.190% (0.237%
+at 1.25 times), the top alone 0.449% (0.561%).
+
+On 8 threads the tile took about 55 minutes to GDS and 10 minutes of
+sign-off, the top 40 minutes to its detailed route, its ECO stage about 35
+minutes before it stopped, and its sign-off 24 minutes (DRC most of it);
+the project's own checks took about 15 minutes. Because the run was
+continued by hand, no single time for `make signoff` was kept.
 
 ## RTL freeze
 
@@ -65,25 +77,36 @@ here an RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 
-- Both levels routed to GDS and run through `signoff` in both modes (S1);
-  the top's clock trunk reaches each tile's clock pin early by the tile's
-  insertion (runs C1 to C3).
-- Scan shift through all 136 chains, the four-state simulation, flat
-  timing, and the own scripts for Vt share, utilization, channels, chains
-  and IR ran on the final databases (S1). Coverage runs in CI.
+- Tile: SIGNOFF PASS in both modes from a clean clone (S3), with the lane
+  selects split at a fanout of 32; DRC and LVS clean (T7's failures were not
+  reproduced, and their reports were never read). The control mutant
+  `request_valid_q` is caught by a tile-level testbench run as an extra
+  bench (19 of 20 at a release, where extra benches are left out).
+- Top: setup met (+83.2 ps at SS) with the hub's read data captured in the
+  middle of the strip; source and scan inputs take their hold delay in their
+  own port buffers, so global route ends with no overflow and overflow is no
+  longer passed to the detailed router; structure and crossings listed and
+  passing; DRC, LVS, equivalence, power and IR pass (S4).
+- Clock insertion limits to T5 and S1 set in the specification and judged
+  by flat timing, which now takes the top's own reference register.
+- ECO stage on the routed database at both levels, run by `make signoff`;
+  scan stitch rule for synchronizer first stages in the common stitch; make
+  rules of both levels rerun on content.
 
 Open (each in `signoff/pending` with its figure):
 
-- Tile slew on a crossbar lane select. The tile flow now splits nets above a
-  fanout of 32 (run T7), which clears slew, but T7's GDS fails DRC and LVS,
-  not yet read, and the top is not rebuilt on it.
-- Top setup on tile 0's read data into the hub (-37.0 ps) and hold at a
-  tile scan input (-2.4 ps); flat timing -46.5 ps setup and -15.5 ps hold.
-- Top slew on 9 pins; lockup latches and unread AHB inputs to be listed
-  under `[[allow]]`; 80 bridge crossings to be listed under `[[crossing]]`;
-  the top's figures in `runs/signoff.csv`.
-- Weakness: the tile's control mutant `u_tile_regs.request_valid_q` stuck at 1
-  survives, because the hub never raises `reg_sel` without `reg_valid`.
+- The top's ECO stage stopped after its route with nets left unrouted (S4);
+  the cause was not found. Without it the top fails hold (-12.7 ps at FF on
+  11 source inputs) and slew (1 pin, 348 ps), and flat timing fails hold
+  (-12.8 ps). In the S2 trial the same stage cleared all hold misses and all
+  but 2 of 37 slew pins.
+- The top's figures are not yet in `runs/signoff.csv`.
+- The tile's `egr_` output delay is 370 ps against a derived 470 ps (design
+  review row 27); nothing fails meanwhile.
+- Weakness: the tile's control mutant is caught only by an extra bench,
+  which sign-off leaves out at a release.
+- The ECO stage reroutes every net (35 to 40 minutes a level), because the
+  router stopped on untouched pins when only changed nets were cleared.
 
 ## Tools
 
