@@ -126,7 +126,7 @@ runs `make ci`, which adds the mutants of both levels, the tile's flow
 through placement with its constraint, placement, supply and floorplan checks
 (`tile-ci`), and `signoff run --early` on the placed tile and on the top
 synthesized against the placed tile's views (`top-ci`). It also runs coverage of both levels and the four-state simulation; it
-took 9 minutes on this machine.
+took about 12 minutes on this machine.
 
 ## Build
 
