@@ -6,7 +6,7 @@ export ROOT := $(CURDIR)
 THREADS ?= 8
 
 .PHONY: all test ci ci-flow lint bench mutants mutants-top mutants-tile coverage coverage-top coverage-tile \
-        tile-placed-views top-ci top-bumps-config signoff signoff-checks handoff clean
+        tile-placed-views top-ci top-bumps-config signoff release signoff-checks handoff clean
 
 all: test
 
@@ -93,6 +93,10 @@ signoff:
 	$(MAKE) --no-print-directory -k tile tile-signoff top top-signoff handoff signoff-checks; status=$$?; \
 	echo "make signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee build/signoff_time.txt; \
 	exit $$status
+
+# the same run with the sign-off tool's release bars at both levels
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-checks: targets-selftest targets-check flat-timing flat-selftest scan-shift scan-shift-faults four-state four-state-faults \
   ir-handoff-selftest grid-selftest integration-selftest

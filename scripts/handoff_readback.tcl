@@ -291,7 +291,15 @@ switch $step {
 
     # read as the flow reads it after the clock tree, so that budgets take the propagated arrival
     set ::clock_tree_built 1
-    set problems [problems_of [list read_sdc $sdc]]
+    set problems {}
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+        lappend problems "sources $sourced, which the hand-off does not hold"
+      }
+    }
+    close $file
+    lappend problems {*}[problems_of [list read_sdc $sdc]]
     set clocks [lmap clock [all_clocks] {get_name $clock}]
     if {![llength $clocks]} {
       lappend problems "no clock"

@@ -64,6 +64,53 @@ proc eco_figures {label} {
     fanout [sta::max_fanout_violation_count]]
 }
 
+# the kit's max_transition, ps
+set eco_slew_limit 320
+
+proc buffer_slow_loads {threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach pin [get_pins -filter "direction == input" */*] {
+    if {[get_property $pin slew_max] <= $threshold} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend slow [get_full_name $net] [get_full_name $pin]
+  }
+
+  # one buffer for the slow loads of each net, midway from the driver to their centre
+  set count 0
+  dict for {net names} $slow {
+    set pins [get_pins $names]
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "eco: slow loads of $net are left to the repair, since it has [llength $drivers] driver pins"
+      continue
+    }
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set load_x [expr {$load_x + $x / double([llength $pins])}]
+      set load_y [expr {$load_y + $y / double([llength $pins])}]
+    }
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    puts [format "eco: %d slow loads of %s, worst %.1f ps, buffered at (%.1f, %.1f) um" \
+      [llength $pins] $net $worst $x $y]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_slew_${count} -net_name eco_slew_${count}
+    incr count
+  }
+  return $count
+}
+
 proc cell_snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -186,6 +233,12 @@ foreach scene [list $eco_slow $eco_fast] {
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# The resizer judges a net by its Steiner tree, so a load that the routed wire leaves over the
+# limit less the margin can stay there (place11954/A, 130 um from its driver, kept 348 ps at SS
+# through the repair, run S7). The slow loads of each such net get one buffer, midway from the
+# driver to their centre.
+set slow_loads [buffer_slow_loads [expr {$eco_slew_limit * (1 - $eco_slew_margin / 100.0)}]]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 foreach pattern $eco_hold_cells {
   unset_dont_use [get_lib_cells $pattern]
@@ -314,6 +367,7 @@ puts $report [format "margins: setup %s ps, hold %s ps (repair below %s ps), sle
   $eco_setup_margin $eco_hold_margin $eco_hold_trigger $eco_slew_margin $eco_cap_margin]
 puts $report [format "cells added %d, removed %d, resized %d, moved %d" $added $removed $resized $moved]
 puts $report [format "nets changed %d, antenna repair rounds %d" $changed_nets $antenna_rounds]
+puts $report [format "nets with loads over the slew limit less the margin, buffered after the repair %d" $slow_loads]
 puts $report [format "route drc violations %d, antenna violations %d" $drc $antennas]
 close $report
 puts [exec cat $reports/eco.rpt]

@@ -19,7 +19,8 @@ handoff-run-name:
 # views of one level
 # The SPEF is the one that the level's abstract step extracts from 6_final.odb, the database
 # that 6_final.v and the supply netlist are written from. Each mode's SDC has the project's own
-# files that it sources written in place, so that it reads outside the checkout.
+# files that it sources written in place, and the reference register of its port budgets named,
+# so that it reads outside the checkout and without the sign-off tool.
 define handoff_level
 HANDOFF_FILES += $(addprefix $(1)/$(1),.gds .lef .v .pg.v $(HANDOFF_ROLES:%=_%.lib) \
   $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc))
@@ -50,12 +51,17 @@ $(HANDOFF_OUT)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb scripts/handoff
 	  > $(HANDOFF_CHECKS)/logs/netlist_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_CHECKS)/logs/netlist_$(1).log; rm -f $$@; false; }
 
-$(HANDOFF_OUT)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(wildcard constraints/$(1).*.sdc) | handoff-run-name
-	@mkdir -p $$(@D)
+$(HANDOFF_OUT)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.tcl \
+  $(HANDOFF_BUILD)/$(1)/6_final.odb | handoff-run-name
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/logs
 	awk '$$$$1 == "source" && $$$$2 ~ /^constraints\// { \
 	  while ((getline line < $$$$2) > 0) print line; \
 	  if (close($$$$2) < 0) { print "missing " $$$$2 > "/dev/stderr"; exit 1 }; next } \
-	  { print }' $$< > $$@ || { rm -f $$@; false; }
+	  { print }' $$< > $(HANDOFF_CHECKS)/$(1).$$*.inlined.sdc || { rm -f $$@; false; }
+	HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_BUILD)/$(1)/views HANDOFF_TILE_VIEWS=$(HANDOFF_BUILD)/mdf_tile/views \
+	  HANDOFF_DB=$(HANDOFF_BUILD)/$(1)/6_final.odb HANDOFF_SDC_IN=$(HANDOFF_CHECKS)/$(1).$$*.inlined.sdc \
+	  HANDOFF_SDC_OUT=$$@ $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_CHECKS)/logs/sdc_$(1)_$$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECKS)/logs/sdc_$(1)_$$*.log; rm -f $$@; false; }
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -148,6 +154,11 @@ handoff-selftest:
 	rm $$dir/mdf_tile/mdf_tile.func.sdc; \
 	cat $(HANDOFF_OUT)/mdf_tile/mdf_tile.func.sdc tests/cases/handoff_bad_port.sdc > $$dir/mdf_tile/mdf_tile.func.sdc; \
 	expect_fail handoff_bad_port "^FAIL sdc mdf_tile func: .*egr_parity.* not found" \
+	  readback $$dir mdf_tile sdc func; \
+	dir=$$(case_dir handoff_sources_file); \
+	rm $$dir/mdf_tile/mdf_tile.func.sdc; \
+	cat $(HANDOFF_OUT)/mdf_tile/mdf_tile.func.sdc tests/cases/handoff_sources_file.sdc > $$dir/mdf_tile/mdf_tile.func.sdc; \
+	expect_fail handoff_sources_file "^FAIL sdc mdf_tile func: .*sources clock_budget.tcl" \
 	  readback $$dir mdf_tile sdc func; \
 	dir=$$(case_dir handoff_bad_net); \
 	rm $$dir/mdf_tile/mdf_tile_ss.spef; \

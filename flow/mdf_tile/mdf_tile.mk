@@ -241,7 +241,7 @@ tile-images: $(TILE_BUILD)/reports/route_units.png
 
 # whole sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.gds
-	signoff run signoff/mdf_tile.toml --out build/signoff/mdf_tile -j 8
+	signoff run signoff/mdf_tile.toml --out build/signoff/mdf_tile -j 8 $(SIGNOFF_FLAGS)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

@@ -16,7 +16,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
 # on M5 to M7, so they are estimated on M6 along the strip and M5 across it. M4
 # is left out because it has 70% more resistance than M6.
 set_wire_rc -clock -layers {M6 M5}
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set buffer_master [[ord::get_db] findMaster $trunk_buffer]
 
 proc add_buffer {name x y input_net} {
   global block buffer_master dbu
@@ -106,7 +106,7 @@ foreach net $zone_nets {
 # trees of the zones and of hclk; the trunk is left as built
 clock_tree_synthesis -clk_nets [concat [lmap net $zone_nets {$net getName}] hclk] \
   -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
-set_placement_padding -masters $clock_buffer -left 2 -right 2
+set_placement_padding -masters [list $clock_buffer $trunk_buffer] -left 2 -right 2
 detailed_placement
 
 # zone delays against the tiles' flip-flops, with placement wires

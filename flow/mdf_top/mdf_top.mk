@@ -199,7 +199,7 @@ top-images: $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/route_wires.png
 
 # whole sign-off of the routed top; the tile's own run must have passed first
 top-signoff: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.gds
-	signoff run signoff/mdf_top.toml --out build/signoff/mdf_top -j 8
+	signoff run signoff/mdf_top.toml --out build/signoff/mdf_top -j 8 $(SIGNOFF_FLAGS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,1 @@
+source clock_budget.tcl

@@ -28,8 +28,10 @@ RTL is that of commit `70c8318`. **The tile is signed off (SIGNOFF PASS); the
 top is not**: it fails one item, hold at FF on one source input by 4.1 ps,
 and flat timing fails the same hold and the S1 insertion limit at FF by
 0.5 ps. The commits after `22d8b25` on main (the hand-off with its read-back,
-the tile's views with pg_pins, and the ECO stage that keeps the flow's
-guides) have not yet been through a whole run.
+its SDCs that name their reference register and the top's supply ports, the
+tile's views with pg_pins, the ECO stage that keeps the flow's guides and
+buffers loads that stay slow on routed wires, and the SLVT clock trunk) have
+not yet been through a whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -161,6 +163,7 @@ first build. A stage reruns when the content of its inputs changes.
 | `make top-all` | the top through placement over the routed tile's views, IR estimate and pictures |
 | `make top-bumps-config` | writes the bump feed points derived from the die into the top's sign-off configuration |
 | `make signoff` | both levels from RTL through sign-off, the hand-off and the project's own checks |
+| `make release` | the same run with the sign-off tool's release bars (`signoff run --release`) at both levels |
 | `make handoff` | hand-off views of both levels with the supply-net DEF, per-instance IR, manifest and read-back |
 | `make ir-handoff RUN=name` | per-instance static IR of the tile, the top and the die on both rails, with summaries |
 | `make grid-doc RUN=name` | the specification's section on the power grid as built, from the final databases |
