@@ -234,11 +234,16 @@ foreach scene [list $eco_slow $eco_fast] {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-# The resizer judges a net by its Steiner tree, so a load that the routed wire leaves over the
-# limit less the margin can stay there (place11954/A, 130 um from its driver, kept 348 ps at SS
-# through the repair, run S7). The slow loads of each such net get one buffer, midway from the
-# driver to their centre.
-set slow_loads [buffer_slow_loads [expr {$eco_slew_limit * (1 - $eco_slew_margin / 100.0)}]]
+# The resizer judges a net by its Steiner tree, so a load that the routed wire leaves near the
+# limit can stay there (place11954/A, 130 um from its driver, kept 348 ps at SS through the
+# repair, run S7). The route that follows can also move a load by far more than the repair's
+# margin (place11874/A, 268.7 ps before the stage and 354.7 ps after, run S8). The slow loads of
+# each net, over the limit less a wider margin, get one buffer, midway from the driver to their
+# centre.
+if {![info exists eco_slow_load_margin]} {
+  set eco_slow_load_margin $eco_slew_margin
+}
+set slow_loads [buffer_slow_loads [expr {$eco_slew_limit * (1 - $eco_slow_load_margin / 100.0)}]]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 foreach pattern $eco_hold_cells {
   unset_dont_use [get_lib_cells $pattern]
@@ -367,7 +372,7 @@ puts $report [format "margins: setup %s ps, hold %s ps (repair below %s ps), sle
   $eco_setup_margin $eco_hold_margin $eco_hold_trigger $eco_slew_margin $eco_cap_margin]
 puts $report [format "cells added %d, removed %d, resized %d, moved %d" $added $removed $resized $moved]
 puts $report [format "nets changed %d, antenna repair rounds %d" $changed_nets $antenna_rounds]
-puts $report [format "nets with loads over the slew limit less the margin, buffered after the repair %d" $slow_loads]
+puts $report [format "nets with loads over the slew limit less %s%%, buffered after the repair %d" $eco_slow_load_margin $slow_loads]
 puts $report [format "route drc violations %d, antenna violations %d" $drc $antennas]
 close $report
 puts [exec cat $reports/eco.rpt]

@@ -19,6 +19,9 @@ set eco_hold_margin 12
 set eco_hold_trigger 6
 set eco_slew_margin 15
 set eco_cap_margin 10
+# Loads over the limit less 25%, the margin of the top's own repair on global-route wires, get
+# a buffer after the repair. At 15% one load came out of the new route at 354.7 ps (run S8).
+set eco_slow_load_margin 25
 set eco_hold_cells {HB*xp67_ASAP7_75t_*}
 
 proc set_eco_layers {} {
