@@ -165,6 +165,14 @@ switch $step {
             dict set signals [get_name $port] [get_property $port direction]
           }
         }
+        # the reader does not list pg_pins as ports, so they are also taken from the text
+        set text_file [open $library_file]
+        foreach {match pg_pin} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)} [read $text_file]] {
+          if {$pg_pin ni $supplies} {
+            lappend supplies $pg_pin
+          }
+        }
+        close $text_file
         foreach pin [lsort [dict keys $pins]] {
           lassign [dict get $pins $pin] kind direction
           if {$kind in {POWER GROUND}} {

@@ -291,20 +291,22 @@ dict for {name cell} $cells_after {
 set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
 
 # routing
-# The detailed router routes every net from its guides again in any case, and with the old
-# wires left in place it stopped on DRT-1231 (a pin without access point) at a cell that the
-# repair had not touched. Every signal wire is removed, so the route starts clean. An
-# incremental route opened only after the repair left the repair's new nets without guides, and
-# the detailed router then left them unrouted (run S4).
+# Only the nets that the repair and the legalization changed lose their wires. With every wire
+# removed, the detailed route of the unchanged nets moved too: one far load went from 268.7 to
+# 354.7 ps of slew at SS with the same 36 fF on its net (run S8), and the trunk's insertion moved
+# by several ps a run. An incremental route opened only after the repair left the repair's new
+# nets without guides, and the detailed router then left them unrouted (run S4).
 set nets_after [net_snapshot]
-set changed_nets 0
+set changed {}
 dict for {name pins} $nets_after {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    incr changed_nets
+    lappend changed $name
   }
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+set changed_nets [llength $changed]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

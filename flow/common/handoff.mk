@@ -69,13 +69,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # supply nets as DEF, by the grid rules into the same folder
 HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level)_supply.def)
 
-# per-instance IR of both levels and the die
+# per-instance IR of both levels and the die; its summaries stay out of the checkout, so that
+# the manifest names a clean commit
 HANDOFF_IR_FILES = $(foreach level,tile top die,$(foreach rail,VDD VSS,ir/$(level)_$(rail).txt.gz))
 HANDOFF_FILES += $(HANDOFF_IR_FILES)
 
 $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_IR_FILES)) &: $(HANDOFF_BUILD)/mdf_tile/6_final.odb \
   $(HANDOFF_BUILD)/mdf_top/6_final.odb | handoff-run-name
-	$(MAKE) --no-print-directory ir-handoff BUILD=$(HANDOFF_BUILD) OUT=$(HANDOFF_OUT)/ir RUN=$(RUN)
+	$(MAKE) --no-print-directory ir-handoff BUILD=$(HANDOFF_BUILD) OUT=$(HANDOFF_OUT)/ir RUN=$(RUN) \
+	  SUMMARY=$(HANDOFF_CHECKS)/ir_summary
 
 # every view of both levels, then the manifest of all that the folder holds. Rules that add
 # other files to the folder run before it, or handoff-manifest is made again after them.
