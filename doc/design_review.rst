@@ -5,28 +5,32 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault shown by a failing case, with its
 severity, the fix that the specification now carries, and the test or run that
 covers it. Rows 1 to 13 come from the first reading of the plan, rows 14 to 18
-from a second reading, rows 19 and 20 from writing the specification, rows
-21 to 23 from the first runs, and rows 24 to 27 from a reading of a proposed
-change to the top's clock and read data capture by a reviewer new to the
-design, who worked the change against the requirements with concrete paths. The last column names the run that now covers
-each row and its result, or says that it has not been run yet. Runs are named
-as in the run records, and the testbench's runs in run B1 by their own names.
-Every testbench run passes on the RTL of both levels (B1).
+from a second reading, rows 19 and 20 from writing the specification, rows 21
+to 23 from the first runs, rows 24 to 27 from a reading of a proposed change
+to the top's clock and read data capture, and row 28 from a reading of the
+SLVT clock trunk. Each change was read against the requirements,
+without the design's history, by working concrete paths through it. The last column names
+run S8, the release run of commit ``8e5d35b``, wherever S8 measures the row, and otherwise the run
+that covers it, with its result, or says that it has not been run yet. Figures
+of earlier runs are kept only where they explain a fix. Runs are named as in
+the run records, and the testbench's runs in run B1 by their own names. Every
+testbench run passes on the RTL of both levels (B1). The sign-off of run S8
+ran every one again at both levels, and each passed.
 
-The testbench is itself checked by mutants (run M1). At the top it catches 30
-of 30 mutants and 20 of 20 more in control logic. In the tile it catches 30 of
-30 and 19 of 20 in control logic. The survivor held the tile's register
-request valid at 1, which cannot be seen from the top, because the hub raises
-``reg_sel`` only together with ``reg_valid``. A tile-level testbench of its
-own (``mdf_tile_bus_tb``, run by sign-off as an extra bench of the tile)
-therefore drives one tile's register bus from
-``tests/cases/tile_bus_select_alone.hex``, with ``reg_sel`` raised without
-``reg_valid`` among other cases. That mutant is now caught, and the tile's
-control mutants stand at 20 of 20. Sign-off leaves extra benches out at a
-release, where the figure is 19 of 20 against a bar of 14. A second tile in
-the main testbench was tried first, but the power check then took its
-stopped clock for the workload's. Line and branch coverage are
-97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1).
+The testbench is itself checked by mutants (run M1), and S8's sign-off ran
+them again with the same figures. At the top it catches 30 of 30 mutants and
+20 of 20 more in control logic. In the tile it catches 30 of 30 and 19 of 20
+in control logic. The survivor held the tile's register request valid at 1,
+which cannot be seen from the top, because the hub raises ``reg_sel`` only
+together with ``reg_valid``. A tile-level testbench of its own
+(``mdf_tile_bus_tb``, run by sign-off as an extra bench of the tile) therefore
+drives one tile's register bus from ``tests/cases/tile_bus_select_alone.hex``,
+with ``reg_sel`` raised without ``reg_valid`` among other cases. That mutant
+is now caught, and the tile's control mutants stand at 20 of 20. Sign-off
+leaves extra benches out at a release, where the figure is 19 of 20 against a
+bar of 14. A second tile in the main testbench was tried first, but the power
+check then took its stopped clock for the workload's. Line and branch coverage
+are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +51,11 @@ stopped clock for the workload's. Line and branch coverage are
      - The clock-buffer limit sets the shares, 0.4% for the tile and 1.2% for
        the top at the workload's power (0.5% and 1.5% at 1.25 times). The
        bumps are given to ``signoff`` as pad footprints on M9.
-     - Early IR estimates. Tile (T2) 0.412% VDD and 0.420% VSS at 54.2 mW,
-       over its 0.4% share, so the tile grid must be strengthened (open). Top
-       (P1), with the tiles at 15 mW, 0.77% and 0.92% at its cells and 0.22%
-       and 0.25% at the tile pins, within 1.2%. IR at clock buffers on the
-       final database not run yet.
+     - Run S8, at the workload's power. The tile drops 0.190% on VDD and
+       0.185% on VSS at 16.02 mW, within its 0.4% share, and the top 0.408%
+       and 0.454% at 151.85 mW, within 1.2%. With both levels added on the
+       final databases, the worst of the 5,181 clock cells sees 0.437% on VDD
+       and 0.462% on VSS, against 1.6%.
    * - 2
      - The strip could not carry the spine. With S1 at the west end, S2 in the
        middle and a third bank at each tile column, 704 wires ran east and 704
@@ -64,8 +68,9 @@ stopped clock for the workload's. Line and branch coverage are
        scan runs up the channels to the north and south edges. The strip
        height is derived from its worst crossing, 787 wires, which gives
        38.34 um.
-     - After placement 846 to 886 nets cross each strip column, and the
-       global route has no overflow, M4 at 40% and M6 at 17% (P1).
+     - Run S8: 845 to 883 east-west nets cross the strip where the flow
+       counts them after placement, and 849 to 884 after global route, which
+       ends with no overflow, M4 at 38.7% and M6 at 13.1%.
    * - 3
      - The tile's clock insertion broke hold at the boundary. T1 was clocked
        about 140 ps after the top's registers, which left about −98 ps of
@@ -76,11 +81,11 @@ stopped clock for the workload's. Line and branch coverage are
        insertion at each corner. The tile's views are written one corner per
        session without ``set_driving_cell``, and the tile keeps 5 ps of hold
        margin.
-     - T3 gives the tile's insertion (200.6 ps at SS, 148.6 ps at TT,
-       119.1 ps at FF) and +5.4 ps of hold at FF after routing. The top's
-       trunk, flat timing (hold at FF from S2 into the nearest tiles' T1,
-       setup at SS from T5 to ``egr_``) and the top's hold-buffer count not
-       run yet.
+     - Run S8. The tile's insertion is 194.3 ps at SS, 144.5 ps at TT and
+       115.9 ps at FF, and its routed hold at FF is +4.5 ps. Flat timing gives
+       +30.6 ps of hold at FF from S2 into the nearest tile's T1 and +429.5 ps
+       of setup at SS from T5 to ``egr_``. The top took 182 hold buffers at the
+       clock tree stage, 174 after global route and 146 in the ECO stage.
    * - 4
      - The tile outline and cell estimate were short. The plan's own areas
        filled 63.5% of 110 × 55 um, and a recount of about 5,000 flip-flops
@@ -89,9 +94,9 @@ stopped clock for the workload's. Line and branch coverage are
      - The outline is derived from the synthesized cell area at 62%, not
        from an estimate. ``EQ_DEPTH`` is 2, the depth nearest the cell
        estimate.
-     - The first synthesis gives 33,722 cells at ``EQ_DEPTH`` 2 against
-       26,000, with cells by unit (T1). The placed tile is 122.04 × 61.02 um
-       (2:1) at 61.6% (T2).
+     - Run S8: synthesis gives 33,801 cells at ``EQ_DEPTH`` 2 against
+       26,000, with cells by unit. The tile is 122.04 × 61.02 um (2:1) at
+       61.1% placed and 64.2% routed.
    * - 5
      - Scan chains were balanced only within each level. With the third
        spine bank at the top, its chains held 640 to 725 flip-flops against
@@ -100,10 +105,10 @@ stopped clock for the workload's. Line and branch coverage are
      - Chains stay within 5% at each level. Without the bank the chains of both
        levels are of similar length, and the spread over all 136 chains is
        reported.
-     - As stitched, the tile has 16 chains of 288 to 289 flip-flops (T2),
-       and the top 8 chains of 2,052 flip-flops with 7 lockup latches (P1).
-       Scan shift simulation, which prints every chain's length, not run
-       yet.
+     - Run S8: the tile has 16 chains of 287 to 288 flip-flops (1.003x), and
+       the top 8 chains of 261 to 262 (1.004x) with 7 lockup latches. Scan
+       shift simulation of the final netlists passes on all 136 chains, of 261
+       to 288 flip-flops (1.103x).
    * - 6
      - The AHB slave accepted transfers while the core domain was in reset,
        and the two halves of the bridge reset independently. A read during a
@@ -116,7 +121,7 @@ stopped clock for the workload's. Line and branch coverage are
        leaves the core registers as they are.
      - ``core_reset``, ``core_reset`` with ``stop_clock``, ``fabric_reset``
        (each reset alone during traffic, with an access during the reset and
-       one in the first cycle after it). All pass (B1).
+       one in the first cycle after it). All pass (B1, S8).
    * - 7
      - A synchronizer on ``hresetn`` held the slave in reset two cycles longer
        than the bus, so the first two transfers after the reset were lost and
@@ -125,7 +130,7 @@ stopped clock for the workload's. Line and branch coverage are
      - ``hresetn`` is synchronous to ``hclk``, is used directly and is timed
        at 1.25 ns like the other AHB inputs.
      - ``fabric_reset`` (writes in the first and second ``hclk`` cycles after
-       ``hresetn`` rises, each read back). Passes (B1).
+       ``hresetn`` rises, each read back). Passes (B1, S8).
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the
@@ -138,7 +143,7 @@ stopped clock for the workload's. Line and branch coverage are
        points, and a start inside an open frame has a stated outcome.
      - ``core_reset`` (released mid-frame with blocking masks), ``runts``
        (8-word frames among 18-word ones), ``reconfig``, ``filter``. All pass
-       (B1).
+       (B1, S8).
    * - 9
      - Registers behind a clock gate missed the synchronous reset, so masks
        and counters kept their values across a core reset, and came up random
@@ -147,8 +152,9 @@ stopped clock for the workload's. Line and branch coverage are
      - A clock gate is open while its domain's reset is asserted, and a clock
        runs for at least four cycles while its reset is held.
      - ``core_reset`` (masks and counters non-zero before the reset, read back
-       after it) passes on the RTL (B1). Gate simulation from random and
-       all-ones starts not run yet.
+       after it) passes on the RTL (B1, S8). In run S8 every testbench run
+       also passes on the synthesized and the final netlists of both levels,
+       from three random starts and from all ones.
    * - 10
      - The bit slip moved frame boundaries inside an egress word with no rule
        for the markers, and shifted idle data into frames.
@@ -159,7 +165,7 @@ stopped clock for the workload's. Line and branch coverage are
        is enough in that order.
      - ``bit_slip`` (slips of 0, 1, 16 and 31 at word delays of 0 and
        ``EQ_DEPTH``, frames back to back and with gaps, the egress bit stream
-       rebuilt and compared). Passes (B1).
+       rebuilt and compared). Passes (B1, S8).
    * - 11
      - The latency was measured during the power virus, where every port sits
        at mid-depth, so it read 10 cycles against the limit of 8.
@@ -167,7 +173,7 @@ stopped clock for the workload's. Line and branch coverage are
      - The workload run measures the latency at zero word delay and slip
        first, then sets mid-depth while the lanes are idle and runs the virus
        between its start and end marks.
-     - ``workload`` measures 7 cycles (B1).
+     - ``workload`` measures 7 cycles (B1, S8).
    * - 12
      - The window-base register at the east end fed the parsers at the west
        end in the cycle of the compare, about 680 um of wire and a 32-bit
@@ -175,9 +181,9 @@ stopped clock for the workload's. Line and branch coverage are
      - medium
      - A copy of the window base sits beside the parsers, and S1, the parsers
        and S2 stand together, so the stage is local.
-     - Setup at SS after placement is met on every path from the
-       window-base copies through the parsers to S2 (P1). The only failing
-       paths are the tiles' read data (row 21).
+     - Run S8: routed setup at SS is +56.1 ps over the whole top, on the core
+       reset's synchronizer into S1, so every path from the window-base
+       copies through the parsers to S2 is met.
    * - 13
      - The throughput figure had no defined window and no margin. A window
        aligned to the source held 19,990 egress words and read 33.989 Gb/s.
@@ -185,7 +191,7 @@ stopped clock for the workload's. Line and branch coverage are
      - The window is 20,000 cycles at each port's egress from its first virus
        word, with frames back to back and every cycle valid, which reads
        34.006 Gb/s at 941 ps.
-     - ``workload`` measures 34.006 Gb/s (B1).
+     - ``workload`` measures 34.006 Gb/s (B1, S8).
    * - 14
      - Port settings could change while the old frame was still in the
        port's pipeline. A word delay cut from 4 to 0 lost the frame's last
@@ -195,7 +201,7 @@ stopped clock for the workload's. Line and branch coverage are
      - high
      - A lane select changes only when the port's crossbar is not inside a
        frame. A word delay or slip changes only when the port is quiet.
-     - ``reconfig``. Passes (B1).
+     - ``reconfig``. Passes (B1, S8).
    * - 15
      - A frame that lost its end locked its port until a full core reset.
        New settings waited for an idle state that never came, and a lane
@@ -203,7 +209,7 @@ stopped clock for the workload's. Line and branch coverage are
      - high
      - A port disable acts at once and ends an open frame with a word that
        carries end and error. A lane enable changes only between frames.
-     - ``lost_end``. Passes (B1).
+     - ``lost_end``. Passes (B1, S8).
    * - 16
      - A core reset alone could perform a write that the slave had already
        answered with ERROR, because the core side left reset while the
@@ -213,7 +219,7 @@ stopped clock for the workload's. Line and branch coverage are
      - The core side is armed only after it has seen the request low. The
        fabric side raises a new request only after it has seen the
        acknowledge low.
-     - ``bridge_race``, ``core_reset``. Both pass (B1).
+     - ``bridge_race``, ``core_reset``. Both pass (B1, S8).
    * - 17
      - A fabric reset alone could write wrong data to a wrong register. The
        request's address and data were reset while the core side still saw
@@ -222,7 +228,7 @@ stopped clock for the workload's. Line and branch coverage are
      - Address, write data and write flag are not reset and stay until the
        acknowledge has been seen low, so a write in flight is performed whole
        or not at all.
-     - ``bridge_race``, ``fabric_reset``. Both pass (B1).
+     - ``bridge_race``, ``fabric_reset``. Both pass (B1, S8).
    * - 18
      - The source and egress budgets left out the clock's insertion. T5 at the
        far tiles launches 340 to 485 ps after the ``core_clk`` port edge,
@@ -236,11 +242,12 @@ stopped clock for the workload's. Line and branch coverage are
        reference of both port budgets and is given to chip integration.
      - The specification now limits the insertion to T5 and to S1 at SS and
        FF and derives the egress and source budgets from it. Flat timing
-       judges the limits: in run S2 the greatest T5 insertion is 575.3 ps at
-       SS and 369.6 ps at FF, S1's 323.0 to 370.5 ps at FF, ``src_`` to S1
-       +185.3 ps of setup at SS and +0.1 ps of hold at FF, T5 to ``egr_``
-       +432.6 ps of setup at SS and +32.7 ps of hold at FF. The tile's
-       ``egr_`` output delay is still 370 ps against a derived 470 ps (open).
+       judges the limits. In run S8 the greatest T5 insertion is 530.5 ps at
+       SS and 359.1 ps at FF, and S1's is 310.4 to 357.0 ps at FF. ``src_`` to
+       S1 has +206.2 ps of setup at SS and +4.6 ps of hold at FF, and T5 to
+       ``egr_`` +429.5 ps of setup at SS and +46.5 ps of hold at FF. The
+       tile's ``egr_`` output delay is still 370 ps against a derived 520 ps
+       (row 27).
    * - 19
      - The top mesh was sized from the average bump current of the die. A
        tile draws about 2.3 W/mm² against 1.7 for the die, so a VDD bump over
@@ -249,14 +256,15 @@ stopped clock for the workload's. Line and branch coverage are
        pins instead of 1.5%, and a clock buffer at the tile's own 0.5% then
        sees 2.5% against 2.0%.
      - high
-     - Open. The top mesh and its vias to the tiles' M7 pins must carry the
-       current over a tile. The tile's own estimate of 54.2 mW (T2), about
-       3.6 times the plan's 15 mW, makes this more pressing, since a VDD
-       bump over a tile then carries about 42 mA (53 mA at 1.25 times the
-       power, estimate).
-     - P1 took the tiles at 15 mW and gave 0.22% and 0.25% at the tile pins.
-       Top IR with the tiles' own power, and IR at clock buffers on the final
-       database, not run yet.
+     - The top mesh (M8 and M9 straps of 1.5 um, each net every 5 um, over
+       the 45 um bump array) and its vias to the tiles' M7 pins carry the
+       current over a tile. The tile's early estimate of 54.2 mW (T2) gave
+       way to the 16.02 mW of the power virus's own activity on the routed
+       tile.
+     - Run S8, with each tile at its own 16.02 mW of the power virus. The top
+       drops 0.408% on VDD and 0.454% on VSS at 151.85 mW, within 1.2%. With
+       both levels added, the worst clock cell sees 0.437% on VDD (in tile 0)
+       and 0.462% on VSS (in tile 4), against 1.6%.
    * - 20
      - The plan did not say what the second synchronizer carries into
        ``hclk``. If it carries the core domain's synchronized reset or only
@@ -268,7 +276,7 @@ stopped clock for the workload's. Line and branch coverage are
      - The fabric side synchronizes ``core_rst_n`` itself into ``hclk`` and
        answers ERROR while it is low, as well as until the bridge's ready
        flag returns.
-     - ``core_reset`` with ``stop_clock``. Passes (B1).
+     - ``core_reset`` with ``stop_clock``. Passes (B1, S8).
    * - 21
      - The tiles' register read data missed setup at the hub. Tile 0's read
        data crossed about 500 um of strip to the hub at the east end, through
@@ -278,8 +286,9 @@ stopped clock for the workload's. Line and branch coverage are
      - The hub registers the combined read data as it arrives, still at edge
        ``e + 2`` (*Interface of ambergris-mdf*, section "Tile register bus"),
        and answers the bridge one cycle later, so the mux leaves that path.
-     - ``registers`` and ``random`` pass with the change (B1). Setup at SS on
-       a placement with the change not run yet.
+     - ``registers`` and ``random`` pass with the change (B1, S8). In run S8
+       setup at SS into the hub's read data registers is +219.4 ps on the
+       routed top, worst from tile 4.
    * - 22
      - Enabling a port and moving its lane in one write spliced two lanes.
        The disabled port's crossbar still captured the old lane, so the
@@ -291,8 +300,8 @@ stopped clock for the workload's. Line and branch coverage are
        start captured at the edge of the enable already comes from the new
        lane.
      - ``reconfig``, which now disables, moves and reconfigures every port of
-       every tile in mid-frame. Passes (B1), and the testbench catches every
-       top-level mutant (M1).
+       every tile in mid-frame. Passes (B1, S8), and the testbench catches
+       every top-level mutant (M1, S8).
    * - 23
      - A word delay written above ``EQ_DEPTH`` left the ``PORT_STATUS``
        waiting bit set for good. The delay acts as ``EQ_DEPTH``, so the value
@@ -301,7 +310,7 @@ stopped clock for the workload's. Line and branch coverage are
      - low
      - The word delay in force is held limited to ``EQ_DEPTH``, and the
        waiting bit compares the limited value.
-     - ``lost_end``. Passes (B1).
+     - ``lost_end``. Passes (B1, S8).
    * - 24
      - Leading S1 on a branch of its own moves the hold miss downstream. A
        proposal hung S1 on the trunk's root, 70 ps ahead of the tiles'
@@ -315,10 +324,10 @@ stopped clock for the workload's. Line and branch coverage are
      - Not taken. S1 stays in zone 0 with S2. The ``src_`` and ``scan_in``
        port buffers are delay cells chosen per port for their hold
        (specification, "Clock insertion at the ports").
-     - Run S2: 640 port buffers as delay cells and 212 hold buffers, where
-       run S1 had about 2,300 hold buffers, and global route ends with no
-       overflow. Sign-off hold at FF −0.06 ps on one ``src_`` input before the
-       ECO stage (S2).
+     - Run S8: 668 port buffers as delay cells and 182 hold buffers at the
+       clock tree stage, where run S1 had about 2,300 hold buffers, and global
+       route ends with no overflow. Sign-off hold at FF is +4.6 ps, from
+       ``src_data[26]`` into S1.
    * - 25
      - The hub's read data capture registers, placed in a region at the
        middle of the strip, straddled the boundary between clock zones 1 and
@@ -327,8 +336,9 @@ stopped clock for the workload's. Line and branch coverage are
      - medium
      - The region lies just east of the middle, so all 32 registers join
        zone 2.
-     - Run S2: setup +74.9 ps at SS over the whole top, where tile 0's read
-       data had missed by 37.0 ps (S1).
+     - Run S8: setup at SS +219.4 ps into the hub's read data registers and
+       +56.1 ps over the whole top, where tile 0's read data had missed by
+       37.0 ps (S1).
    * - 26
      - Flat timing took the port budgets' reference from a mean over every
        register of the die, the tiles' 36,700 included, while the
@@ -338,12 +348,29 @@ stopped clock for the workload's. Line and branch coverage are
        across the hierarchy*).
      - Run S2: on the same databases hold at FF read −13.9 ps before and
        −5.2 ps after the change, the latter at the tiles' first scan
-       flip-flops, which the top now keeps 15 ps of hold for.
+       flip-flops, which the top now keeps 15 ps of hold for. In run S8 flat
+       hold at FF is +3.5 ps, from ``scan_in[36]`` into tile 1.
    * - 27
      - The tile's ``egr_`` output delay of 370 ps was set before the top's
        trunk existed. Derived as the specification asks, from the greatest
-       T5 insertion, it is about 470 ps.
+       T5 insertion, it is about 520 ps.
      - low
-     - Open. The whole path is read in flat timing, at +432.6 ps of setup at
-       SS (S2), so nothing fails meanwhile.
-     - Not yet changed in the tile's constraints.
+     - Open. The whole path is read in flat timing, at +429.5 ps of setup at
+       SS and +46.5 ps of hold at FF (S8), so nothing fails meanwhile.
+     - Not yet changed. The tile's constraints carry 370 ps in run S8.
+   * - 28
+     - SLVT buffers in the top's clock trunk, proposed to give the FF
+       insertion room under its 400 ps limit, leave the least S1 insertion at
+       FF near its 300 ps floor on a fast trunk route. On S6's databases with
+       only the 17 trunk buffers changed, flat timing gives S1 332.1 to
+       381.3 ps and T5 up to 379.4 ps at FF, and S2 to T1 hold at FF moves by
+       1 ps or less on every tile. Between earlier runs the trunk's route moved
+       the FF insertion by 26 to 33 ps, which would bring the least S1
+       insertion to about 299 to 306 ps.
+     - medium
+     - Taken. The ECO stage keeps the wires of every net it does not change,
+       the trunk among them, so the stage no longer moves the trunk's delay.
+       The least S1 insertion at FF is read in flat timing on each run.
+     - Run S8: S1 310.4 to 357.0 ps and T5 up to 359.1 ps at FF, 10.4 ps over
+       the floor; S2 to T1 hold +30.6 ps at FF. Trial E2: the tiles' clock
+       pins within 1.7 ps of the routed top after the stage.

@@ -10,13 +10,13 @@ ambergris-mdf* and the design in *Specification of ambergris-mdf*, which these
 notes do not repeat.
 
 Every figure names the run that made it. The generated tables of pins and
-clock insertion come from run S6 (``make signoff`` in a clean clone of commit
-``22d8b25``), in which the tile was signed off and the top fails one hold
-endpoint (see "Open items"). Figures in the text that name S3 or S4 come from
-the earlier whole rebuild and were not read again on S6. The tables are
-generated from a build by::
+clock insertion and the figures in the text come from run S8 (``make
+release``, which is ``make signoff`` with the sign-off tool's release bars, in
+a clean clone of commit ``8e5d35b``). In S8 the tile was signed off, and the
+top fails sign-off on the slew of one pin and on its record of setup slack
+(see "Open items"). The tables are generated from a build by::
 
-    make integration-doc RUN=S6 BUILD=<build folder> OUT=<scratch folder>
+    make integration-doc RUN=S8 BUILD=<build folder> OUT=<scratch folder>
 
 ``integration-doc`` writes ``doc/integration_pins.rst`` from the top's
 abstract and ``doc/integration_clocks.rst`` from flat timing at SS, TT and FF
@@ -67,7 +67,7 @@ Outline
 
 The die of ``mdf_top`` is 526.176 × 167.940 um (88,366 um²) and its core
 524.016 × 166.860 um, inset 1.08 um from the west and east edges and 0.54 um
-from the north and south edges (S4). The origin is the lower left corner of
+from the north and south edges (S8). The origin is the lower left corner of
 the die, and the GDS cell ``mdf_top`` has its origin there. The tiles stand in
 two rows of four, with the strip that holds the top's own logic between them.
 Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
@@ -223,26 +223,25 @@ Source and egress timing
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The PCS and the serializers must be clocked at the reference arrival of
-``core_clk``, 566.2 ps after the port edge at SS, 441.1 ps at TT and 368.5 ps
-at FF (S4). The chip's clock tree to them must follow that arrival at every
+``core_clk``, 493.4 ps after the port edge at SS, 389.9 ps at TT and 332.0 ps
+at FF (S8). The chip's clock tree to them must follow that arrival at every
 corner, because the block's tree does not scale with corner like a fixed
 delay. A PCS or serializer clock that arrives earlier or later than the
 reference moves its own budget by that difference.
 
 * The PCS launches each ``src_`` bit so that at the pin it changes no earlier
   than 0 ps after the reference edge at FF and is stable no later than 375 ps
-  after it at SS. In flat timing the source paths have +200.4 ps of setup at
-  SS and −12.8 ps of hold at FF (S4), so until the top's open hold misses are
-  repaired the PCS must hold ``src_`` for 12.8 ps beyond the budget at FF.
+  after it at SS. In flat timing the source paths have +206.2 ps of setup at
+  SS and +4.6 ps of hold at FF (S8).
 * The block drives each ``egr_`` bit so that it changes no earlier than 0 ps
   after the reference edge and is stable 330 ps before the next one. The
   serializer's capture register, clocked at the reference, must need no more
   than 330 ps for its wire from the pin and its setup, and no hold beyond its
-  wire delay. Flat timing reads +431.9 ps of setup at SS and +21.6 ps of hold
-  at FF on these paths (S4), which is the most that the serializer's clock may
+  wire delay. Flat timing reads +429.5 ps of setup at SS and +46.5 ps of hold
+  at FF on these paths (S8), which is the most that the serializer's clock may
   move later (hold) or earlier (setup).
 * The AHB-Lite master is clocked at the reference arrival of ``hclk`` (77.5 ps
-  at SS, 46.1 ps at FF in S4), from which the budgets of 1.25 ns in each
+  at SS, 46.1 ps at FF in S8), from which the budgets of 1.25 ns in each
   direction count.
 * In ``shift`` the two clock ports are driven from one source with their edges
   together at the ports. The lockup latches (see "Test") rely on that.
@@ -361,7 +360,7 @@ stand on the north edge (tiles 0 to 3) or the south edge (tiles 4 to 7) over
 the channel west of the tile. Each tile scan pin reaches its die port through
 its own port buffer.
 
-.. list-table:: Chains, run S4
+.. list-table:: Chains, run S8
    :header-rows: 1
 
    * - chains
@@ -417,11 +416,11 @@ Bumps
 The block takes 48 bumps on a 45 um array over the whole die, 12 columns by
 4 rows, VDD and VSS alternating along rows and columns. The bump at column
 ``c`` and row ``r`` is centred at (15.588 + 45c, 16.47 + 45r) um from the
-block's origin, and it is VDD when ``c + r`` is even (S4). Each bump is a pad
+block's origin, and it is VDD when ``c + r`` is even (S8). Each bump is a pad
 footprint of 16 um on the M9 straps, and sign-off feeds each bump's net at
 twelve points, four along each of the three straps of that net under the pad.
 
-.. list-table:: Bump nets, run S4
+.. list-table:: Bump nets, run S8
    :header-rows: 1
 
    * - row
@@ -473,23 +472,23 @@ counts each tile copy with the tile's own figure.
      - 4.99
      - 0.10
      - 3.52
-     - S3
+     - S8
    * - top, its own cells
-     - 23.56
-     - 10.04
-     - 13.46
+     - 23.67
+     - 10.12
+     - 13.51
      - 0.05
-     - 2.69
-     - S4
+     - 2.73
+     - S8
    * - die, eight tiles and the top
-     - 151.73
+     - 151.85
      -
      -
      -
      -
-     - S4
+     - S8
 
-At 0.7 V the die draws 216.8 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
+At 0.7 V the die draws 216.9 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
 1.25 times the power.
 
 IR drop
@@ -515,28 +514,29 @@ divided by 1.25.
      - 0.4%
      - 0.190% (1.327 mV)
      - 0.185% (1.293 mV)
-     - S3
+     - S8
    * - top, from the bumps to any cell and tile pin
      - 1.2%
-     - 0.402% (2.816 mV)
-     - 0.449% (3.142 mV)
-     - S4
+     - 0.408% (2.853 mV)
+     - 0.454% (3.181 mV)
+     - S8
    * - both levels added, at any clock buffer
      - 1.6%
      - 0.437%
      - 0.462%
-     - S4
+     - S8
    * - both levels added, at any cell
      - 2.4%
      - 0.437%
      - 0.462%
-     - S4
+     - S8
 
 At 1.25 times the power the worst drop of both levels is 0.578%, against the
 requirements' 2% at clock buffers and 3% at other cells. On both rails the
-worst drop lies in a tile, at the clock buffer
-``g_tile[0].u_tile/clkbuf_4_15_0_core_clk_regs`` on VDD and
-``g_tile[4].u_tile/clkbuf_5_28__f_core_clk_regs`` on VSS.
+worst drop lies in a tile. On VDD two clock buffers share it with the same
+drop to 1 uV, ``g_tile[0].u_tile/clkbuf_4_14_0_core_clk_regs`` and
+``g_tile[0].u_tile/clkbuf_4_15_0_core_clk_regs``. On VSS it is at
+``g_tile[4].u_tile/clkbuf_5_28__f_core_clk_regs`` (S8).
 
 The per-instance drop of the power virus on both rails is written by
 ``make ir-handoff RUN=<run>`` into ``build/handoff/ir``: one file for each
@@ -548,8 +548,9 @@ tile's supply pins.
 Open items
 ----------
 
-The top of S6 is not signed off. Its views are those of its final database,
-after the ECO stage.
+The top of S8 is not signed off. It fails two checks of sign-off, and every
+other check of the top passes, as do flat timing and the read-back of the
+hand-off. Its views are those of its final database, after the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -557,22 +558,20 @@ after the ECO stage.
    * - item
      - figure
      - for integration
-   * - hold at FF on one source input after the top's ECO stage
-     - −4.1 ps from ``src_data[499]`` to S1 at the top, −4.2 ps in flat
-       timing (S6)
-     - the ``src_`` hold budget is short by 4.2 ps at FF on that input
-   * - S1 insertion at FF over its limit
-     - 400.5 ps against 400 ps; T5 reaches 399.5 ps (S6)
-     - the S1 and T5 arrivals at FF stand at the limit that the source and
-       egress budgets are derived from
-   * - the top's supply netlist has no ``VDD``/``VSS`` ports
-     - hand-off read-back (S4)
-     - connect the supplies through the bumps of the abstract
+   * - slew at one pin of the top over the limit
+     - 354.7 ps at SS against 320 ps at ``place11874/A``, a buffer on bit 229
+       of the spine data, and 336.4 ps at TT and 326.8 ps at FF (S8)
+     - none, the pin lies inside the block
+   * - setup slack at SS away from its recorded figure
+     - +56.1 ps from the core reset synchronizer to S1 against the recorded
+       +77.8 ps, which is more than the 2% of the period that the record
+       allows (S8). The slack check itself passes.
+     - none
    * - the tile's ``egr_`` output delay is 370 ps against a derived 470 ps
-     - flat timing reads +431.9 ps of setup at SS from T5 to the ``egr_``
-       pins (S4)
+     - flat timing reads +429.5 ps of setup at SS from T5 to the ``egr_``
+       pins (S8)
      - none, the top's egress budget is met
    * - the tile's control mutant is caught only by an extra bench, which
        sign-off leaves out at a release
-     - 19 of 20 control mutants at a release (S3)
+     - 19 of 20 control mutants at a release (S8)
      - none

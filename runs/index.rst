@@ -245,3 +245,59 @@ holds the figures of the last recorded sign-off run.
      - 251 cells added; 1 slew pin at 348 ps stays
      - ``70c8318``
      - ``s5_s6_closure.rst``
+   * - C4
+     - top: trees with the SLVT trunk, on S6's placement
+     - global route
+     - +26.9
+     - 0
+     - +8.7
+     - 0
+     - n/a
+     - tile pins 288.8 to 300.2 ps at SS (S6 340.7 to 352.8)
+     - ``70c8318``
+     - ``s8_release.rst``
+   * - E1
+     - top: ECO stage buffering slow loads, on S6's routed top
+     - ECO stage only
+     - +105.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 282 cells added, 32 nets of slow loads buffered; no slew pin
+     - ``70c8318``
+     - ``s8_release.rst``
+   * - S8
+     - both levels, ``make release`` in a clean clone of ``8e5d35b``
+     - tile SIGNOFF PASS with the release bars; top FAIL (electrical, one
+       slew pin; record); flat timing passes
+     - top +56.1, tile +98.3
+     - 0
+     - top +4.6, tile +4.5
+     - 0
+     - 0
+     - top 19,197 cells, 71.5%; tile 7,446.9 um2
+     - ``70c8318``
+     - ``s8_release.rst``
+   * - S9
+     - top: S8's route, ECO stage of ``25c163d`` (slow loads over 240 ps)
+     - sign-off and flat timing
+     - +61.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - FAIL electrical (``place9899/A`` 328.3 ps); flat passes
+     - ``70c8318``
+     - ``s8_release.rst``
+   * - E2
+     - top: S8's route, ECO stage of ``e2bdf73`` (changed nets' wires only)
+     - ECO stage only
+     - +62.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 306 cells added; no slew pin
+     - ``70c8318``
+     - ``s8_release.rst``

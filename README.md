@@ -13,68 +13,77 @@ the register bridge and hub, and a registered spine. It carries eight copies
 of one hardened tile, `mdf_tile`, each of which drives eight egress ports
 through a crossbar, filters, skew equalizers and counters.
 
-![the routed top over eight routed tiles, run S6](runs/images/top_route.png)
+![the routed top over eight routed tiles, run S8](runs/images/top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review of the plan is [doc/design_review.rst](doc/design_review.rst). Run
+ports and registers are in [doc/interface.rst](doc/interface.rst), the review
+of the plan is [doc/design_review.rst](doc/design_review.rst), and chip
+integration is described in [doc/integration.rst](doc/integration.rst). Run
 records are in [runs/](runs/index.rst).
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its run, S8, is `make release` (`make signoff`
+with the sign-off tool's release bars) in a clean clone of commit `8e5d35b`,
+on 8 threads from an empty build folder, in 11,239 s (record in
+runs/s8_release.rst). **The tile is signed off with the release bars (SIGNOFF
+PASS); the top is not**: it fails on one pin's slew (354.7 ps at SS against
+320 ps) and on its record (setup +56.1 ps against the +77.8 ps recorded from
+S5). Every other check of the top passes, slack included, and flat timing of
+both levels passes in both modes at SS and FF. The hand-off read-back and
+every check of the project's own pass.
+
+The slew pin was under the limit before the top's ECO stage (268.7 ps) and
+over it after the stage's new detailed route of every net. Trial S9 ran the
+stage of commit `25c163d`, which buffers more slow loads, on S8's route and
+ended with another pin over the limit; see "Closed and open".
 
 ## Targets and results
 
-Figures from run S6: `make signoff` in a clean clone of commit `22d8b25`, on
-8 threads, from an empty build folder (record in runs/s5_s6_closure.rst). The
-RTL is that of commit `70c8318`. **The tile is signed off (SIGNOFF PASS); the
-top is not**: it fails one item, hold at FF on one source input by 4.1 ps,
-and flat timing fails the same hold and the S1 insertion limit at FF by
-0.5 ps. The commits after `22d8b25` on main (the hand-off with its read-back,
-its SDCs that name their reference register and the top's supply ports, the
-tile's views with pg_pins, the ECO stage that keeps the flow's guides and
-buffers loads that stay slow on routed wires, and the SLVT clock trunk) have
-not yet been through a whole run.
+Figures from run S8 (commit `8e5d35b`, RTL of commit `70c8318`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, source lane to egress | at most 8 cycles | 7 cycles | S6 |
-| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S6 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | S6 |
-| tile setup / hold, routed | 0 or better | +98.3 ps SS / +4.5 ps FF | S6 |
-| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | S6 |
-| tile utilization | 62% placed, within a point | 61.1% placed (S3), 64.2% routed (S6) | S3, S6 |
-| tile static IR drop, power virus | share of 0.4% | 0.190% VDD, 0.185% VSS at 16.02 mW | S6 |
-| top sign-off | SIGNOFF PASS | FAIL: slack (1 hold endpoint); 28 checks pass | S6 |
-| top setup / hold, routed | 0 or better | +73.9 ps SS / -4.1 ps FF (`src_data[499]` to S1) | S6 |
-| top slew | at most 320 ps | no pin over | S6 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean, pass | S6 |
-| top static IR drop, power virus | share of 1.2% | 0.448% VSS, 0.404% VDD at 151.8 mW | S6 |
-| top global route | no overflow | no overflow | S6 |
-| top die, channels | channels at most 10 um | 526.2 x 167.9 um, channels 7.56 um | S6 |
-| top cells | estimate 16,000 | 9,643 synthesized, 19,234 placed (71.5%) | S6 |
-| SLVT share | at most 32% | tile 15.7%, top 6.2% | S6 |
-| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S6 |
-| flat timing, both levels | 0 or better | setup +71.9 ps SS, hold -4.2 ps FF; S2 to T1 hold +31.0 ps FF | S6 |
-| insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 608.7 / 399.5 ps; S1 400.5 ps at FF, 0.5 ps over | S6 |
-| scan shift, 136 chains; four-state simulation | pass | pass, pass | S6 |
-| coverage | 90% lines and branches | tile 95.1% / 93.3%, top 97.5% / 96.7% | S6 |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 (19 of 20 at a release); top 100% | S6 |
+| latency, source lane to egress | at most 8 cycles | 7 cycles | S8 |
+| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S8 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes | S8 |
+| tile setup / hold, routed | 0 or better | +98.3 ps SS / +4.5 ps FF | S8 |
+| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | S8 |
+| tile utilization | 62% placed, within a point | 61.1% placed, 64.2% routed | S8 |
+| tile static IR drop, power virus | share of 0.4% | 0.190% VDD, 0.185% VSS at 16.02 mW | S8 |
+| top sign-off | SIGNOFF PASS | FAIL: electrical (1 slew pin), record (setup); 27 checks pass | S8 |
+| top setup / hold, routed | 0 or better | +56.1 ps SS / +4.6 ps FF | S8 |
+| top slew | at most 320 ps | 1 pin over, `place11874/A` 354.7 ps at SS | S8 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean, pass | S8 |
+| top static IR drop, power virus | share of 1.2% | 0.454% VSS, 0.408% VDD at 151.85 mW | S8 |
+| top global route | no overflow | no overflow | S8 |
+| top die, channels | channels at most 10 um | 526.2 x 167.9 um, channels 7.56 um | S8 |
+| top cells | estimate 16,000 | 9,643 synthesized, 19,197 after routing (71.5%) | S8 |
+| SLVT share | at most 32% | tile 15.7%, top 6.3% | S8 |
+| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S8 |
+| flat timing, both levels | 0 or better | setup +34.0 ps SS, hold +3.5 ps FF; S2 to T1 hold +30.6 ps FF | S8 |
+| insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 530.5 / 359.1 ps; S1 531.0 / 357.0 ps, least 310.4 ps at FF | S8 |
+| hand-off read-back | every view reads back | pass, with its seven bad cases | S8 |
+| scan shift, 136 chains; four-state simulation | pass | pass, pass | S8 |
+| coverage | 90% lines and branches | tile 95.1% / 93.3%, top 97.5% / 96.7% | S8 |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 19 of 20 with the release bars; top 30 of 30, 20 of 20 | S8 |
 
 Static IR drop on the final databases of both levels, added at every
 instance and clock buffer: 0.437% VDD and 0.462% VSS at the workload's power,
-against shares of 1.6% at clock buffers and 2.4% at any cell (run S6). At 1.25
+against shares of 1.6% at clock buffers and 2.4% at any cell (run S8). At 1.25
 times that power the drop scales to 0.546% VDD and 0.578% VSS, against the
 requirements' 2% at clock buffers and 3% per rail. The tile alone is 0.190%
-(0.237% at 1.25 times), the top alone 0.448% (0.560%). The per-instance files
-of the hand-off (`make ir-handoff`) give the same worst figures on S6's
-databases; their summaries and the die's drop map are in `runs/ir_handoff/`
-(written from S6's build by the scripts of the checkout named in their
-headers). The power grid as built, generated from S6's databases, is a
-section of the specification.
+(0.237% at 1.25 times), the top alone 0.454% (0.568%). The per-instance files
+of the hand-off (`make ir-handoff`, also run by `make signoff`) give the same
+worst figures; their summaries and the die's drop map are in
+`runs/ir_handoff/`, written by S8. The power grid as built, generated from
+S8's databases, is a section of the specification.
 
-On 8 threads the tile took about 55 minutes to GDS (40 of them in detailed
-route) and 10 minutes of sign-off; the top took 33 minutes to its detailed
-route, 33 minutes of detailed route, 33 minutes of ECO stage and 25 minutes of
-sign-off (DRC most of it); the project's own checks about 15 minutes. The
-time of the whole `make signoff` is in the run record.
+On 8 threads the tile took about 45 minutes to GDS (34 of them in detailed
+route) and 10 minutes of sign-off; the top took 10 minutes to its detailed
+route, 34 minutes of detailed route, 38 minutes of ECO stage and about 30
+minutes of sign-off (mutants and DRC most of it); the hand-off and the
+project's own checks about 20 minutes.
 
 ## RTL freeze
 
@@ -85,51 +94,54 @@ here an RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 
-- Tile: SIGNOFF PASS in both modes from a clean clone (S3, again in S6), with
-  the lane selects split at a fanout of 32; DRC and LVS clean. The control
-  mutant `request_valid_q` is caught by a tile-level testbench run as an
-  extra bench (19 of 20 at a release, where extra benches are left out).
-- Top: setup met (+73.9 ps at SS) with the hub's read data captured in the
-  middle of the strip; source and scan inputs take their hold delay in their
-  own port buffers, so global route ends with no overflow and overflow is no
-  longer passed to the detailed router; structure and crossings listed and
-  passing; slew, DRC, LVS, equivalence, gate-level simulation, power, IR and
-  record pass (S6). The top's figures are in `runs/signoff.csv` (run S5).
-- The ECO stage at both levels, run by `make signoff`, routes every net it
-  changes (S4's unrouted nets came from an incremental route opened after the
-  repair).
-- Clock insertion limits to T5 and S1 set in the specification and judged by
-  flat timing, which takes the top's own reference register.
-- Hand-off: views, supply-net DEF, per-instance IR of each level and the die,
-  manifest and read-back (`make handoff`, run on S4's databases); power
-  grid as built, per-instance IR summaries and the integration notes'
-  tables generated from S6's databases (doc/integration.rst).
+- Tile: SIGNOFF PASS in both modes from a clean clone, with the release bars
+  too (S8, as in S3 and S6), with the lane selects split at a fanout of 32;
+  DRC and LVS clean. The control mutant `request_valid_q` is caught by a
+  tile-level testbench run as an extra bench (19 of 20 with the release bars,
+  which leave extra benches out).
+- Top: hold met at every corner (+4.6 ps at FF, S8) with the ECO stage's
+  incremental global route, which keeps the guides of the nets it does not
+  change; setup met (+56.1 ps at SS); DRC, LVS, equivalence, gate-level
+  simulation, power, IR, structure and crossings pass (S8). Global route
+  ends with no overflow, and overflow is not passed to the detailed router.
+- Flat timing of both levels passes in both modes at SS and FF (S8), with the
+  insertion to T5 and S1 inside its limits at both corners since the trunk's
+  buffers are SLVT (design review, row 28).
+- Hand-off: views with SDCs that read without the sign-off tool, supply-net
+  DEF, supply netlists with VDD and VSS ports at both levels, the tile's
+  Liberty with VDD and VSS as pg_pins, per-instance IR of each level and the
+  die, manifest and read-back, all from S8 (`make handoff`, run by `make
+  signoff`). The power grid as built, the per-instance IR summaries and the
+  integration notes come from S8's databases.
+- Record: S8's top setup (+56.1 ps) lay 21.7 ps from S5's recorded figure,
+  so both levels were signed off again with `--record` on S8's databases
+  (tile SIGNOFF PASS; top failing only the slew pin), and `runs/signoff.csv`
+  now holds S8's figures.
+- The ECO stage at both levels, run by `make signoff`, now removes and routes
+  again only the nets it changes (commit `e2bdf73`); on S8's route it left no
+  slew pin and hold at +2.4 ps at FF (trial E2).
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- Top hold at FF, -4.1 ps on one source input (`src_data[499]` to
-  `u_spine.g_lane[15].s1_data[19]`), S6. The ECO stage repaired it to 12 ps on
-  the extracted wires, and its full global route then moved the guides of
-  nets it had not changed: the one net of that path lost a detour (12.3 to
-  7.1 fF) and 16 ps of hold with it. A stage that keeps the guides of
-  unchanged nets is on main and was tried on S6's route (trial S7, see the
-  run record): hold +9.3 ps at FF, but one slew pin stays at 348 ps
-  (`place11954/A`, a three-pin net that the repair leaves untouched and that
-  only S6's new global route of every net shortened). Not yet in a whole
-  run.
-- Flat timing: hold -4.2 ps at FF (the same path), and S1 insertion at FF
-  400.5 ps against the 400 ps limit; T5 reaches 399.5 ps. The ECO stage's
-  route of the clock trunk moves the insertion by several ps from run to run
-  (S5 27 ps down, S6 3 ps up), so the FF insertion stands too close to its
-  limit.
-- Hand-off read-back: the top's supply netlist has no VDD/VSS ports (its
-  database has no supply pins on the bumps). The tile's Liberty wrote the
-  supplies as signal inputs; the views are now written with pg_pins, not yet
-  in a whole run.
-- The tile's `egr_` output delay is 370 ps against a derived 470 ps (design
-  review row 27); nothing fails meanwhile.
+- Top slew (in `signoff/pending`): `place11874/A` at 354.7 ps at SS in S8.
+  It was at 268.7 ps before the ECO stage, whose detailed route of every net
+  laid the net's 130 um branch to that pin on more resistive wire. Trial S9
+  (a wider margin for buffering slow loads) moved the miss to another pin
+  (`place9899/A`, 328.3 ps). The stage of commit `e2bdf73` keeps the wires of
+  unchanged nets and cleared it in trial E2; a whole run of that commit is
+  the next step, and trial S10 (E2's database through sign-off) is in the run
+  record.
+- Release 1.0: not made, since the top of S8 is not signed off.
+- The least S1 insertion at FF has 10.4 ps of room over its 300 ps floor
+  (S8), and flat setup at SS is +34.0 ps (S8, tile 4's register write data
+  from the hub).
+- The tile's `egr_` output delay is 370 ps against the derived budget
+  (design review row 27); nothing fails meanwhile.
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
+- Weakness: the tile's netlist holds 4,594 flip-flops where the
+  specification counts 4,618 from the RTL and says that synthesis keeps them
+  all. Equivalence passes; which 24 synthesis removed has not been traced.
 
 ## Tools
 
