@@ -551,6 +551,9 @@ Open items
 The top of S8 is not signed off. It fails two checks of sign-off, and every
 other check of the top passes, as do flat timing and the read-back of the
 hand-off. Its views are those of its final database, after the ECO stage.
+A later ECO stage, which routes again only the nets that it changes, cleared
+the slew pin on S8's route and signed the top off in trial S10, which is not
+a whole run; its views would differ from S8's by the stage's repair.
 
 .. list-table::
    :header-rows: 1
@@ -565,9 +568,10 @@ hand-off. Its views are those of its final database, after the ECO stage.
    * - setup slack at SS away from its recorded figure
      - +56.1 ps from the core reset synchronizer to S1 against the recorded
        +77.8 ps, which is more than the 2% of the period that the record
-       allows (S8). The slack check itself passes.
+       allows (S8). The slack check itself passes, and S8's figures are now
+       the record.
      - none
-   * - the tile's ``egr_`` output delay is 370 ps against a derived 470 ps
+   * - the tile's ``egr_`` output delay is 370 ps against a derived 520 ps
      - flat timing reads +429.5 ps of setup at SS from T5 to the ``egr_``
        pins (S8)
      - none, the top's egress budget is met

@@ -301,3 +301,14 @@ holds the figures of the last recorded sign-off run.
      - 306 cells added; no slew pin
      - ``70c8318``
      - ``s8_release.rst``
+   * - S10
+     - top: E2's database taken through sign-off in a copy of S8's build
+     - top SIGNOFF PASS (29 checks); flat timing passes
+     - +62.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - top 19,300 cells, 71.5%
+     - ``70c8318``
+     - ``s8_release.rst``

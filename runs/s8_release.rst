@@ -199,7 +199,7 @@ The least S1 insertion at FF came out 22 ps under the trial on S6's wires
 
 The hand-off read back in full, the tile's Liberty now with VDD and VSS as
 pg_pins and the top's supply netlist with its VDD and VSS ports, and each of
-its seven bad cases failed as it must. Every check of the project's own
+its six bad cases failed as it must. Every check of the project's own
 passed: SLVT 15.7% and 6.3%, channels 7.56 um, chains 1.003x, 1.004x and
 1.103x, IR on both levels added 0.437% VDD and 0.462% VSS at clock buffers and
 cells, scan shift over 136 chains and its faults, and the four-state
@@ -246,3 +246,48 @@ routed top:
 The trunk kept its delay: the tiles' clock pins moved by 0.9 to 1.7 ps at FF
 against the routed top. Hold lost 9.6 ps of the repair's estimate on the
 changed nets' new wires, which leaves little room.
+
+S10: E2's database through sign-off
+-----------------------------------
+
+E2's database was taken on in a copy of S8's build, from a clone of
+``e2bdf73``: fill and the final database, GDS and views, the top's sign-off,
+and flat timing over S8's signed-off tile. This is not a whole run, since the
+top's layout up to its route is S8's, made by ``8e5d35b``; the two commits
+differ in the ECO stage and the hand-off, not in the stages before the ECO.
+The top was signed off::
+
+    SIGNOFF PASS mdf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its record check compared with S5's figures, which that commit still held.
+Flat timing passed in both modes at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S10 (ps)
+     - limit (ps)
+   * - top setup at SS / hold at FF
+     - +62.6 / +2.5
+     - 0
+   * - flat setup at SS / hold at FF
+     - +42.8 / +2.4
+     - 0
+   * - ``src_`` to S1 hold at FF
+     - +2.4
+     - 0
+   * - S2 to T1 hold at FF, worst tile
+     - +31.2
+     - 0
+   * - greatest T5 / S1 insertion at FF
+     - 359.9 / 357.4
+     - 400
+   * - least S1 insertion at FF
+     - 311.3
+     - at least 300
+
+The top drew 151.77 mW and dropped 0.409% on VDD and 0.453% on VSS, with
+19,300 cells after the stage. Hold at FF stands 2.4 ps over its limit, where
+the stage aimed at 12 ps, so the hold margin of the stage's repair is what the
+next whole run must watch.

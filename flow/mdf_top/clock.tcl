@@ -4,10 +4,10 @@
 # the routed tile's mean insertion at SS, from its extracted views
 set tile_insertion 195.2
 set clock_buffer BUFx12_ASAP7_75t_L
-# The trunk's buffers are SLVT. Its long wires leave the T5 and S1 insertion at
+# The trunk's buffers are SLVT. Its long wires left the T5 and S1 insertion at
 # FF within 1 ps of the 400 ps limit with LVT buffers (run S6), and SLVT takes
-# about 20 ps off both, since the tiles' pins and the zone roots share the
-# whole trunk.
+# about 20 ps at FF and 50 ps at SS off both, since the tiles' pins and the
+# zone roots share the whole trunk.
 set trunk_buffer BUFx12_ASAP7_75t_SL
 
 # tile columns and the zone boundaries midway between them

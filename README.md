@@ -34,9 +34,13 @@ both levels passes in both modes at SS and FF. The hand-off read-back and
 every check of the project's own pass.
 
 The slew pin was under the limit before the top's ECO stage (268.7 ps) and
-over it after the stage's new detailed route of every net. Trial S9 ran the
-stage of commit `25c163d`, which buffers more slow loads, on S8's route and
-ended with another pin over the limit; see "Closed and open".
+over it after the stage's new detailed route of every net. The stage of
+commit `e2bdf73` routes again only the nets that it changes. In trial S10,
+S8's routed top went through that stage, its GDS and sign-off in a copy of
+S8's build: **SIGNOFF PASS mdf_top, 29 checks** (setup +62.6 ps at SS, hold
++2.5 ps at FF), and flat timing of both levels passes in both modes (setup
++42.8 ps at SS, hold +2.4 ps at FF). S10 is not a whole run, so release 1.0
+waits for one `make release` of that commit or a later one.
 
 ## Targets and results
 
@@ -63,7 +67,7 @@ Figures from run S8 (commit `8e5d35b`, RTL of commit `70c8318`).
 | chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S8 |
 | flat timing, both levels | 0 or better | setup +34.0 ps SS, hold +3.5 ps FF; S2 to T1 hold +30.6 ps FF | S8 |
 | insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 530.5 / 359.1 ps; S1 531.0 / 357.0 ps, least 310.4 ps at FF | S8 |
-| hand-off read-back | every view reads back | pass, with its seven bad cases | S8 |
+| hand-off read-back | every view reads back | pass, with its six bad cases | S8 |
 | scan shift, 136 chains; four-state simulation | pass | pass, pass | S8 |
 | coverage | 90% lines and branches | tile 95.1% / 93.3%, top 97.5% / 96.7% | S8 |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 19 of 20 with the release bars; top 30 of 30, 20 of 20 | S8 |
@@ -128,10 +132,13 @@ Open:
   laid the net's 130 um branch to that pin on more resistive wire. Trial S9
   (a wider margin for buffering slow loads) moved the miss to another pin
   (`place9899/A`, 328.3 ps). The stage of commit `e2bdf73` keeps the wires of
-  unchanged nets and cleared it in trial E2; a whole run of that commit is
-  the next step, and trial S10 (E2's database through sign-off) is in the run
-  record.
-- Release 1.0: not made, since the top of S8 is not signed off.
+  unchanged nets; trials E2 and S10 cleared the pin and signed the top off,
+  but no whole run has covered that commit yet.
+- Hold margins are thin: the top's hold at FF is +2.5 ps and flat hold +2.4
+  ps in S10 (+4.6 and +3.5 ps in S8), where the ECO stage repairs to 12 ps
+  on estimated wires and the route of the changed nets takes most of it back.
+- Release 1.0: not made, since the top of S8 is not signed off and S10 is
+  not a whole run.
 - The least S1 insertion at FF has 10.4 ps of room over its 300 ps floor
   (S8), and flat setup at SS is +34.0 ps (S8, tile 4's register write data
   from the hub).
