@@ -40,7 +40,9 @@ S8's routed top went through that stage, its GDS and sign-off in a copy of
 S8's build: **SIGNOFF PASS mdf_top, 29 checks** (setup +62.6 ps at SS, hold
 +2.5 ps at FF), and flat timing of both levels passes in both modes (setup
 +42.8 ps at SS, hold +2.4 ps at FF). S10 is not a whole run, so release 1.0
-waits for one `make release` of that commit or a later one.
+waits for one `make release` of that commit or a later one. The commits on
+main after `e2bdf73` change documents, records and one comment in the trunk's
+script.
 
 ## Targets and results
 
