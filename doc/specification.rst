@@ -354,8 +354,11 @@ Tile floorplan
 --------------
 
 The tile is a 2:1 rectangle at 62% utilization. Its flip-flops are counted
-below from *Interface of ambergris-mdf*, and synthesis keeps the same number at
-``EQ_DEPTH`` 2.
+below from *Interface of ambergris-mdf*. Synthesis keeps 4,594 of the 4,618 at
+``EQ_DEPTH`` 2 (run S8). The word delay in force is limited to the depth, so in
+each equalizer its top bit is always zero and its two lower bits equal the
+tap-select bits for delays 1 and 2. Synthesis removes these 24 flip-flops as
+constant or duplicate, and function is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +423,9 @@ below from *Interface of ambergris-mdf*, and synthesis keeps the same number at
      -
      - 4,618
      - 5,210
-   * - synthesized (run T1)
+   * - synthesized (S8 at depth 2, T1 at depth 4)
      -
-     - 4,618
+     - 4,594
      - 5,202
 
 The slip history keeps 31 bits, because a slip of at most 31 never reaches the
@@ -1076,7 +1079,8 @@ synthesis, which gave the cell counts below (run T1), to bring the tile
 nearest the estimate of 26,000 cells. Even at 2 the tile is 30% above the
 estimate, for the reasons given under "Tile floorplan", and each word of
 depth adds about 1,200 cells. Function was neither padded nor cut to reach a
-size.
+size. The flip-flop counts of run T1 come from before the word delay in force
+was limited to the depth, which leaves 4,594 at depth 2.
 
 .. list-table::
    :header-rows: 1

@@ -123,6 +123,11 @@ Closed:
   so both levels were signed off again with `--record` on S8's databases
   (tile SIGNOFF PASS; top failing only the slew pin), and `runs/signoff.csv`
   now holds S8's figures.
+- The tile's 4,594 flip-flops against the 4,618 counted from the RTL:
+  in each equalizer the word delay in force is limited to the depth, so its
+  top bit is constant and its two lower bits equal two tap-select bits, and
+  synthesis removes these 24 (traced in a flat Yosys run of the tile's RTL;
+  the specification says so under "Tile floorplan").
 - The ECO stage at both levels, run by `make signoff`, now removes and routes
   again only the nets it changes (commit `e2bdf73`); on S8's route it left no
   slew pin and hold at +2.4 ps at FF (trial E2).
@@ -148,9 +153,6 @@ Open:
   (design review row 27); nothing fails meanwhile.
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
-- Weakness: the tile's netlist holds 4,594 flip-flops where the
-  specification counts 4,618 from the RTL and says that synthesis keeps them
-  all. Equivalence passes; which 24 synthesis removed has not been traced.
 
 ## Tools
 
