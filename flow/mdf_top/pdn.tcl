@@ -21,7 +21,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # pdngen's offset runs from the core edge to the centre of a pair's first
-# (VDD) strap; this one centres the pair on a line
+# strap (VSS on M5, VDD above); this one centres the pair on a line
 proc pair_offset {centre strap core_edge} {
   lassign $strap width spacing pitch
   set offset [expr {$centre - ($width + $spacing) / 2 - $core_edge}]
