@@ -208,7 +208,10 @@ if {!$needed} {
   puts $report [format "hold worst %.1f ps at %s and %.1f ps at %s" \
     [dict get $before hold_wns] $eco_fast [dict get $before slow_hold_wns] $eco_slow]
   close $report
+  # the copy keeps the routed database's date, older than the stage's stamp, so make would
+  # run the stage again on every call
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  exec touch $build/5_3_eco.odb
   puts [exec cat $reports/eco.rpt]
   exit
 }
