@@ -54,7 +54,7 @@ test:
 # views of the placed tile, for the top's synthesis where the tile is not routed
 PLACED_VIEWS = build/mdf_tile/views_placed
 
-$(PLACED_VIEWS)/mdf_tile.lef: build/mdf_tile/3_place.odb flow/mdf_tile/abstract_placed.tcl flow/mdf_tile/liberty_supply.tcl constraints/mdf_tile.views.sdc
+$(PLACED_VIEWS)/mdf_tile.lef: build/mdf_tile/3_place.odb flow/mdf_tile/abstract_placed.tcl flow/common/liberty_supply.tcl constraints/mdf_tile.views.sdc
 	for corner in ss ff tt; do \
 	  TILE_BUILD=build/mdf_tile TILE_CORNER=$$corner openroad -exit -no_init flow/mdf_tile/abstract_placed.tcl \
 	    > build/mdf_tile/logs/abstract_placed_$$corner.log 2>&1 \

@@ -1,5 +1,5 @@
 source flow/common/kit.tcl
-source flow/mdf_tile/liberty_supply.tcl
+source flow/common/liberty_supply.tcl
 set build $::env(TILE_BUILD)
 set corner $::env(TILE_CORNER)
 set role [dict get {ss slow tt typical ff fast} $corner]

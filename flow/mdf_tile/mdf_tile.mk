@@ -197,7 +197,7 @@ TILE_VIEW_LIBS = $(foreach corner,slow typical fast,$(TILE_BUILD)/views/mdf_tile
 TILE_VIEW_COPIES = $(foreach corner,ss tt ff,$(TILE_BUILD)/views/mdf_tile_$(corner).lib)
 
 $(TILE_BUILD)/stamps/abstract: $(TILE_BUILD)/6_final.odb FORCE
-	$(call tile_stamp,$(TILE_BUILD)/6_final.odb $(TILE_FLOW)/abstract.tcl $(TILE_FLOW)/liberty_supply.tcl \
+	$(call tile_stamp,$(TILE_BUILD)/6_final.odb $(TILE_FLOW)/abstract.tcl flow/common/liberty_supply.tcl \
 	  constraints/mdf_tile.views.sdc $(TILE_KIT))
 
 $(TILE_BUILD)/views/mdf_tile_slow.lib: $(TILE_BUILD)/stamps/abstract

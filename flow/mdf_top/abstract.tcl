@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/liberty_supply.tcl
 set build $::env(TOP_BUILD)
 set tile_views $::env(TILE_VIEWS)
 set corner $::env(TOP_CORNER)
@@ -19,6 +20,7 @@ write_spef $build/views/mdf_top_$corner.spef
 read_spef $build/views/mdf_top_$corner.spef
 
 write_timing_model -library_name mdf_top_$role -cell_name mdf_top $build/views/mdf_top_$role.lib
+liberty_supply_pins $build/views/mdf_top_$role.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/mdf_top.lef
 }

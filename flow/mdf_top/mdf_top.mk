@@ -166,7 +166,7 @@ TOP_VIEW_LIBS = $(foreach corner,slow typical fast,$(TOP_BUILD)/views/mdf_top_$(
 
 $(TOP_BUILD)/stamps/abstract: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_FLOW)/abstract.tcl constraints/mdf_top.views.sdc \
-	  flow/common/kit.tcl $(TOP_TILE_VIEWS))
+	  flow/common/kit.tcl flow/common/liberty_supply.tcl $(TOP_TILE_VIEWS))
 
 $(TOP_BUILD)/views/mdf_top_slow.lib: $(TOP_BUILD)/stamps/abstract
 	TOP_CORNER=ss $(call TOP_OPENROAD,abstract_ss,$(TOP_FLOW)/abstract.tcl)

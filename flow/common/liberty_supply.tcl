@@ -1,5 +1,6 @@
-# write_timing_model writes the tile's supply pins as signal inputs, while the abstract has them
-# as POWER and GROUND pins, so each becomes a pg_pin on the library's voltage map
+# write_timing_model writes a block's supply terminals as signal inputs, while the abstract has
+# them as POWER and GROUND pins, so each becomes a pg_pin on the library's voltage map. A block
+# whose database has no supply terminals (the top) gets the pg_pins added to its cell.
 proc liberty_supply_pins {path} {
   set stream [open $path]
   set text [read $stream]
@@ -13,6 +14,13 @@ proc liberty_supply_pins {path} {
     error "$path: no voltage_unit line"
   }
   foreach {name type} {VDD primary_power VSS primary_ground} {
+    set group "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"
+    if {![regexp "\n\\s*pin\\(\"$name\"\\)" $text]} {
+      if {[regsub {(\n\s*cell\s*\(\s*"[^"]+"\s*\)\s*\{\n)} $text "\\1    $group\n" text] != 1} {
+        error "$path: no cell to add supply pin $name to"
+      }
+      continue
+    }
     set pattern "\n(\\s*)pin\\(\"$name\"\\)\\s*\\{\\s*direction\\s*:\\s*input;\\s*capacitance\\s*:\\s*\[0-9.\]+;\\s*\\}"
     set replacement "\n\\1pg_pin(\"$name\") \{\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1\}"
     if {[regsub $pattern $text $replacement text] != 1} {
