@@ -9,15 +9,16 @@ from a second reading, rows 19 and 20 from writing the specification, rows 21
 to 23 from the first runs, rows 24 to 27 from a reading of a proposed change
 to the top's clock and read data capture, and row 28 from a reading of the
 SLVT clock trunk. Each change was read against the requirements,
-without the design's history, by working concrete paths through it. The last column names
-run S8, the release run of commit ``8e5d35b``, wherever S8 measures the row, and otherwise the run
-that covers it, with its result, or says that it has not been run yet. Figures
-of earlier runs are kept only where they explain a fix. Runs are named as in
-the run records, and the testbench's runs in run B1 by their own names. Every
-testbench run passes on the RTL of both levels (B1). The sign-off of run S8
+without the design's history, by working concrete paths through it. The last
+column names run S11, the release run of commit ``291f124``, wherever S11
+covers the row, and otherwise the run that covers it, with its result, or says
+that it has not been run yet. Figures of earlier runs are kept only where they
+explain a fix, with the run that gave them. Runs are named as in the run
+records, and the testbench's runs in run B1 by their own names. Every
+testbench run passes on the RTL of both levels (B1). The sign-off of run S11
 ran every one again at both levels, and each passed.
 
-The testbench is itself checked by mutants (run M1), and S8's sign-off ran
+The testbench is itself checked by mutants (run M1), and S11's sign-off ran
 them again with the same figures. At the top it catches 30 of 30 mutants and
 20 of 20 more in control logic. In the tile it catches 30 of 30 and 19 of 20
 in control logic. The survivor held the tile's register request valid at 1,
@@ -30,7 +31,7 @@ is now caught, and the tile's control mutants stand at 20 of 20. Sign-off
 leaves extra benches out at a release, where the figure is 19 of 20 against a
 bar of 14. A second tile in the main testbench was tried first, but the power
 check then took its stopped clock for the workload's. Line and branch coverage
-are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
+are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +52,9 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The clock-buffer limit sets the shares, 0.4% for the tile and 1.2% for
        the top at the workload's power (0.5% and 1.5% at 1.25 times). The
        bumps are given to ``signoff`` as pad footprints on M9.
-     - Run S8, at the workload's power. The tile drops 0.190% on VDD and
-       0.185% on VSS at 16.02 mW, within its 0.4% share, and the top 0.408%
-       and 0.454% at 151.85 mW, within 1.2%. With both levels added on the
+     - Run S11, at the workload's power. The tile drops 0.190% on VDD and
+       0.185% on VSS at 16.02 mW, within its 0.4% share, and the top 0.409%
+       and 0.453% at 151.77 mW, within 1.2%. With both levels added on the
        final databases, the worst of the 5,181 clock cells sees 0.437% on VDD
        and 0.462% on VSS, against 1.6%.
    * - 2
@@ -68,7 +69,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        scan runs up the channels to the north and south edges. The strip
        height is derived from its worst crossing, 787 wires, which gives
        38.34 um.
-     - Run S8: 845 to 883 east-west nets cross the strip where the flow
+     - Run S11: 845 to 883 east-west nets cross the strip where the flow
        counts them after placement, and 849 to 884 after global route, which
        ends with no overflow, M4 at 38.7% and M6 at 13.1%.
    * - 3
@@ -81,9 +82,9 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        insertion at each corner. The tile's views are written one corner per
        session without ``set_driving_cell``, and the tile keeps 5 ps of hold
        margin.
-     - Run S8. The tile's insertion is 194.3 ps at SS, 144.5 ps at TT and
+     - Run S11. The tile's insertion is 194.3 ps at SS, 144.5 ps at TT and
        115.9 ps at FF, and its routed hold at FF is +4.5 ps. Flat timing gives
-       +30.6 ps of hold at FF from S2 into the nearest tile's T1 and +429.5 ps
+       +31.2 ps of hold at FF from S2 into the nearest tile's T1 and +429.9 ps
        of setup at SS from T5 to ``egr_``. The top took 182 hold buffers at the
        clock tree stage, 174 after global route and 146 in the ECO stage.
    * - 4
@@ -94,7 +95,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The outline is derived from the synthesized cell area at 62%, not
        from an estimate. ``EQ_DEPTH`` is 2, the depth nearest the cell
        estimate.
-     - Run S8: synthesis gives 33,801 cells at ``EQ_DEPTH`` 2 against
+     - Run S11: synthesis gives 33,801 cells at ``EQ_DEPTH`` 2 against
        26,000, with cells by unit. The tile is 122.04 × 61.02 um (2:1) at
        61.1% placed and 64.2% routed.
    * - 5
@@ -105,7 +106,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - Chains stay within 5% at each level. Without the bank the chains of both
        levels are of similar length, and the spread over all 136 chains is
        reported.
-     - Run S8: the tile has 16 chains of 287 to 288 flip-flops (1.003x), and
+     - Run S11: the tile has 16 chains of 287 to 288 flip-flops (1.003x), and
        the top 8 chains of 261 to 262 (1.004x) with 7 lockup latches. Scan
        shift simulation of the final netlists passes on all 136 chains, of 261
        to 288 flip-flops (1.103x).
@@ -121,7 +122,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        leaves the core registers as they are.
      - ``core_reset``, ``core_reset`` with ``stop_clock``, ``fabric_reset``
        (each reset alone during traffic, with an access during the reset and
-       one in the first cycle after it). All pass (B1, S8).
+       one in the first cycle after it). All pass (B1, S11).
    * - 7
      - A synchronizer on ``hresetn`` held the slave in reset two cycles longer
        than the bus, so the first two transfers after the reset were lost and
@@ -130,7 +131,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - ``hresetn`` is synchronous to ``hclk``, is used directly and is timed
        at 1.25 ns like the other AHB inputs.
      - ``fabric_reset`` (writes in the first and second ``hclk`` cycles after
-       ``hresetn`` rises, each read back). Passes (B1, S8).
+       ``hresetn`` rises, each read back). Passes (B1, S11).
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the
@@ -143,7 +144,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        points, and a start inside an open frame has a stated outcome.
      - ``core_reset`` (released mid-frame with blocking masks), ``runts``
        (8-word frames among 18-word ones), ``reconfig``, ``filter``. All pass
-       (B1, S8).
+       (B1, S11).
    * - 9
      - Registers behind a clock gate missed the synchronous reset, so masks
        and counters kept their values across a core reset, and came up random
@@ -152,7 +153,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - A clock gate is open while its domain's reset is asserted, and a clock
        runs for at least four cycles while its reset is held.
      - ``core_reset`` (masks and counters non-zero before the reset, read back
-       after it) passes on the RTL (B1, S8). In run S8 every testbench run
+       after it) passes on the RTL (B1, S11). In run S11 every testbench run
        also passes on the synthesized and the final netlists of both levels,
        from three random starts and from all ones.
    * - 10
@@ -165,7 +166,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        is enough in that order.
      - ``bit_slip`` (slips of 0, 1, 16 and 31 at word delays of 0 and
        ``EQ_DEPTH``, frames back to back and with gaps, the egress bit stream
-       rebuilt and compared). Passes (B1, S8).
+       rebuilt and compared). Passes (B1, S11).
    * - 11
      - The latency was measured during the power virus, where every port sits
        at mid-depth, so it read 10 cycles against the limit of 8.
@@ -173,7 +174,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The workload run measures the latency at zero word delay and slip
        first, then sets mid-depth while the lanes are idle and runs the virus
        between its start and end marks.
-     - ``workload`` measures 7 cycles (B1, S8).
+     - ``workload`` measures 7 cycles (B1, S11).
    * - 12
      - The window-base register at the east end fed the parsers at the west
        end in the cycle of the compare, about 680 um of wire and a 32-bit
@@ -181,7 +182,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - medium
      - A copy of the window base sits beside the parsers, and S1, the parsers
        and S2 stand together, so the stage is local.
-     - Run S8: routed setup at SS is +56.1 ps over the whole top, on the core
+     - Run S11: routed setup at SS is +62.6 ps over the whole top, on the core
        reset's synchronizer into S1, so every path from the window-base
        copies through the parsers to S2 is met.
    * - 13
@@ -191,7 +192,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The window is 20,000 cycles at each port's egress from its first virus
        word, with frames back to back and every cycle valid, which reads
        34.006 Gb/s at 941 ps.
-     - ``workload`` measures 34.006 Gb/s (B1, S8).
+     - ``workload`` measures 34.006 Gb/s (B1, S11).
    * - 14
      - Port settings could change while the old frame was still in the
        port's pipeline. A word delay cut from 4 to 0 lost the frame's last
@@ -201,7 +202,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - high
      - A lane select changes only when the port's crossbar is not inside a
        frame. A word delay or slip changes only when the port is quiet.
-     - ``reconfig``. Passes (B1, S8).
+     - ``reconfig``. Passes (B1, S11).
    * - 15
      - A frame that lost its end locked its port until a full core reset.
        New settings waited for an idle state that never came, and a lane
@@ -209,7 +210,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - high
      - A port disable acts at once and ends an open frame with a word that
        carries end and error. A lane enable changes only between frames.
-     - ``lost_end``. Passes (B1, S8).
+     - ``lost_end``. Passes (B1, S11).
    * - 16
      - A core reset alone could perform a write that the slave had already
        answered with ERROR, because the core side left reset while the
@@ -219,7 +220,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The core side is armed only after it has seen the request low. The
        fabric side raises a new request only after it has seen the
        acknowledge low.
-     - ``bridge_race``, ``core_reset``. Both pass (B1, S8).
+     - ``bridge_race``, ``core_reset``. Both pass (B1, S11).
    * - 17
      - A fabric reset alone could write wrong data to a wrong register. The
        request's address and data were reset while the core side still saw
@@ -228,7 +229,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - Address, write data and write flag are not reset and stay until the
        acknowledge has been seen low, so a write in flight is performed whole
        or not at all.
-     - ``bridge_race``, ``fabric_reset``. Both pass (B1, S8).
+     - ``bridge_race``, ``fabric_reset``. Both pass (B1, S11).
    * - 18
      - The source and egress budgets left out the clock's insertion. T5 at the
        far tiles launches 340 to 485 ps after the ``core_clk`` port edge,
@@ -242,10 +243,10 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        reference of both port budgets and is given to chip integration.
      - The specification now limits the insertion to T5 and to S1 at SS and
        FF and derives the egress and source budgets from it. Flat timing
-       judges the limits. In run S8 the greatest T5 insertion is 530.5 ps at
-       SS and 359.1 ps at FF, and S1's is 310.4 to 357.0 ps at FF. ``src_`` to
-       S1 has +206.2 ps of setup at SS and +4.6 ps of hold at FF, and T5 to
-       ``egr_`` +429.5 ps of setup at SS and +46.5 ps of hold at FF. The
+       judges the limits. In run S11 the greatest T5 insertion is 531.7 ps at
+       SS and 359.9 ps at FF, and S1's is 311.3 to 357.4 ps at FF. ``src_`` to
+       S1 has +206.5 ps of setup at SS and +2.4 ps of hold at FF, and T5 to
+       ``egr_`` +429.9 ps of setup at SS and +46.2 ps of hold at FF. The
        tile's ``egr_`` output delay is still 370 ps against a derived 520 ps
        (row 27).
    * - 19
@@ -261,10 +262,10 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        current over a tile. The tile's early estimate of 54.2 mW (T2) gave
        way to the 16.02 mW of the power virus's own activity on the routed
        tile.
-     - Run S8, with each tile at its own 16.02 mW of the power virus. The top
-       drops 0.408% on VDD and 0.454% on VSS at 151.85 mW, within 1.2%. With
-       both levels added, the worst clock cell sees 0.437% on VDD (in tile 0)
-       and 0.462% on VSS (in tile 4), against 1.6%.
+     - Run S11, with each tile at its own 16.02 mW of the power virus. The
+       top drops 0.409% on VDD and 0.453% on VSS at 151.77 mW, within 1.2%.
+       With both levels added, the worst clock cell sees 0.437% on VDD (in
+       tile 0) and 0.462% on VSS (in tile 4), against 1.6%.
    * - 20
      - The plan did not say what the second synchronizer carries into
        ``hclk``. If it carries the core domain's synchronized reset or only
@@ -276,7 +277,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The fabric side synchronizes ``core_rst_n`` itself into ``hclk`` and
        answers ERROR while it is low, as well as until the bridge's ready
        flag returns.
-     - ``core_reset`` with ``stop_clock``. Passes (B1, S8).
+     - ``core_reset`` with ``stop_clock``. Passes (B1, S11).
    * - 21
      - The tiles' register read data missed setup at the hub. Tile 0's read
        data crossed about 500 um of strip to the hub at the east end, through
@@ -286,8 +287,8 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - The hub registers the combined read data as it arrives, still at edge
        ``e + 2`` (*Interface of ambergris-mdf*, section "Tile register bus"),
        and answers the bridge one cycle later, so the mux leaves that path.
-     - ``registers`` and ``random`` pass with the change (B1, S8). In run S8
-       setup at SS into the hub's read data registers is +219.4 ps on the
+     - ``registers`` and ``random`` pass with the change (B1, S11). In run
+       S11 setup at SS into the hub's read data registers is +217.1 ps on the
        routed top, worst from tile 4.
    * - 22
      - Enabling a port and moving its lane in one write spliced two lanes.
@@ -300,8 +301,8 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        start captured at the edge of the enable already comes from the new
        lane.
      - ``reconfig``, which now disables, moves and reconfigures every port of
-       every tile in mid-frame. Passes (B1, S8), and the testbench catches
-       every top-level mutant (M1, S8).
+       every tile in mid-frame. Passes (B1, S11), and the testbench catches
+       every top-level mutant (M1, S11).
    * - 23
      - A word delay written above ``EQ_DEPTH`` left the ``PORT_STATUS``
        waiting bit set for good. The delay acts as ``EQ_DEPTH``, so the value
@@ -310,7 +311,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - low
      - The word delay in force is held limited to ``EQ_DEPTH``, and the
        waiting bit compares the limited value.
-     - ``lost_end``. Passes (B1, S8).
+     - ``lost_end``. Passes (B1, S11).
    * - 24
      - Leading S1 on a branch of its own moves the hold miss downstream. A
        proposal hung S1 on the trunk's root, 70 ps ahead of the tiles'
@@ -324,10 +325,10 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - Not taken. S1 stays in zone 0 with S2. The ``src_`` and ``scan_in``
        port buffers are delay cells chosen per port for their hold
        (specification, "Clock insertion at the ports").
-     - Run S8: 668 port buffers as delay cells and 182 hold buffers at the
+     - Run S11: 668 port buffers as delay cells and 182 hold buffers at the
        clock tree stage, where run S1 had about 2,300 hold buffers, and global
-       route ends with no overflow. Sign-off hold at FF is +4.6 ps, from
-       ``src_data[26]`` into S1.
+       route ends with no overflow. Sign-off hold at FF is +2.5 ps, from
+       ``src_data[498]`` into S1.
    * - 25
      - The hub's read data capture registers, placed in a region at the
        middle of the strip, straddled the boundary between clock zones 1 and
@@ -336,8 +337,8 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - medium
      - The region lies just east of the middle, so all 32 registers join
        zone 2.
-     - Run S8: setup at SS +219.4 ps into the hub's read data registers and
-       +56.1 ps over the whole top, where tile 0's read data had missed by
+     - Run S11: setup at SS +217.1 ps into the hub's read data registers and
+       +62.6 ps over the whole top, where tile 0's read data had missed by
        37.0 ps (S1).
    * - 26
      - Flat timing took the port budgets' reference from a mean over every
@@ -348,16 +349,16 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
        across the hierarchy*).
      - Run S2: on the same databases hold at FF read −13.9 ps before and
        −5.2 ps after the change, the latter at the tiles' first scan
-       flip-flops, which the top now keeps 15 ps of hold for. In run S8 flat
-       hold at FF is +3.5 ps, from ``scan_in[36]`` into tile 1.
+       flip-flops, which the top now keeps 15 ps of hold for. In run S11 flat
+       hold at FF is +2.4 ps, from ``src_data[498]`` into S1.
    * - 27
      - The tile's ``egr_`` output delay of 370 ps was set before the top's
        trunk existed. Derived as the specification asks, from the greatest
        T5 insertion, it is about 520 ps.
      - low
-     - Open. The whole path is read in flat timing, at +429.5 ps of setup at
-       SS and +46.5 ps of hold at FF (S8), so nothing fails meanwhile.
-     - Not yet changed. The tile's constraints carry 370 ps in run S8.
+     - Open. The whole path is read in flat timing, at +429.9 ps of setup at
+       SS and +46.2 ps of hold at FF (S11), so nothing fails meanwhile.
+     - Not yet changed. The tile's constraints carry 370 ps in run S11.
    * - 28
      - SLVT buffers in the top's clock trunk, proposed to give the FF
        insertion room under its 400 ps limit, leave the least S1 insertion at
@@ -371,6 +372,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S8).
      - Taken. The ECO stage keeps the wires of every net it does not change,
        the trunk among them, so the stage no longer moves the trunk's delay.
        The least S1 insertion at FF is read in flat timing on each run.
-     - Run S8: S1 310.4 to 357.0 ps and T5 up to 359.1 ps at FF, 10.4 ps over
-       the floor; S2 to T1 hold +30.6 ps at FF. Trial E2: the tiles' clock
-       pins within 1.7 ps of the routed top after the stage.
+     - Run S11, whose ECO stage is that of trial E2: S1 311.3 to 357.4 ps and
+       T5 up to 359.9 ps at FF, 11.3 ps over the floor, and S2 to T1 hold
+       +31.2 ps at FF. Trial E2: the tiles' clock pins within 1.7 ps of the
+       routed top after the stage.

@@ -10,13 +10,13 @@ ambergris-mdf* and the design in *Specification of ambergris-mdf*, which these
 notes do not repeat.
 
 Every figure names the run that made it. The generated tables of pins and
-clock insertion and the figures in the text come from run S8 (``make
+clock insertion and the figures in the text come from run S11 (``make
 release``, which is ``make signoff`` with the sign-off tool's release bars, in
-a clean clone of commit ``8e5d35b``). In S8 the tile was signed off, and the
-top fails sign-off on the slew of one pin and on its record of setup slack
-(see "Open items"). The tables are generated from a build by::
+a clean clone of commit ``291f124``). In S11 both the tile and the top were
+signed off with those bars (see "Open items"). The tables are generated from a
+build by::
 
-    make integration-doc RUN=S8 BUILD=<build folder> OUT=<scratch folder>
+    make integration-doc RUN=S11 BUILD=<build folder> OUT=<scratch folder>
 
 ``integration-doc`` writes ``doc/integration_pins.rst`` from the top's
 abstract and ``doc/integration_clocks.rst`` from flat timing at SS, TT and FF
@@ -67,7 +67,7 @@ Outline
 
 The die of ``mdf_top`` is 526.176 × 167.940 um (88,366 um²) and its core
 524.016 × 166.860 um, inset 1.08 um from the west and east edges and 0.54 um
-from the north and south edges (S8). The origin is the lower left corner of
+from the north and south edges (S11). The origin is the lower left corner of
 the die, and the GDS cell ``mdf_top`` has its origin there. The tiles stand in
 two rows of four, with the strip that holds the top's own logic between them.
 Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
@@ -223,25 +223,25 @@ Source and egress timing
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The PCS and the serializers must be clocked at the reference arrival of
-``core_clk``, 493.4 ps after the port edge at SS, 389.9 ps at TT and 332.0 ps
-at FF (S8). The chip's clock tree to them must follow that arrival at every
+``core_clk``, 494.6 ps after the port edge at SS, 390.9 ps at TT and 332.9 ps
+at FF (S11). The chip's clock tree to them must follow that arrival at every
 corner, because the block's tree does not scale with corner like a fixed
 delay. A PCS or serializer clock that arrives earlier or later than the
 reference moves its own budget by that difference.
 
 * The PCS launches each ``src_`` bit so that at the pin it changes no earlier
   than 0 ps after the reference edge at FF and is stable no later than 375 ps
-  after it at SS. In flat timing the source paths have +206.2 ps of setup at
-  SS and +4.6 ps of hold at FF (S8).
+  after it at SS. In flat timing the source paths have +206.5 ps of setup at
+  SS and +2.4 ps of hold at FF (S11).
 * The block drives each ``egr_`` bit so that it changes no earlier than 0 ps
   after the reference edge and is stable 330 ps before the next one. The
   serializer's capture register, clocked at the reference, must need no more
   than 330 ps for its wire from the pin and its setup, and no hold beyond its
-  wire delay. Flat timing reads +429.5 ps of setup at SS and +46.5 ps of hold
-  at FF on these paths (S8), which is the most that the serializer's clock may
+  wire delay. Flat timing reads +429.9 ps of setup at SS and +46.2 ps of hold
+  at FF on these paths (S11), which is the most that the serializer's clock may
   move later (hold) or earlier (setup).
-* The AHB-Lite master is clocked at the reference arrival of ``hclk`` (77.5 ps
-  at SS, 46.1 ps at FF in S8), from which the budgets of 1.25 ns in each
+* The AHB-Lite master is clocked at the reference arrival of ``hclk`` (77.7 ps
+  at SS, 46.3 ps at FF in S11), from which the budgets of 1.25 ns in each
   direction count.
 * In ``shift`` the two clock ports are driven from one source with their edges
   together at the ports. The lockup latches (see "Test") rely on that.
@@ -360,7 +360,7 @@ stand on the north edge (tiles 0 to 3) or the south edge (tiles 4 to 7) over
 the channel west of the tile. Each tile scan pin reaches its die port through
 its own port buffer.
 
-.. list-table:: Chains, run S8
+.. list-table:: Chains, run S11
    :header-rows: 1
 
    * - chains
@@ -416,11 +416,11 @@ Bumps
 The block takes 48 bumps on a 45 um array over the whole die, 12 columns by
 4 rows, VDD and VSS alternating along rows and columns. The bump at column
 ``c`` and row ``r`` is centred at (15.588 + 45c, 16.47 + 45r) um from the
-block's origin, and it is VDD when ``c + r`` is even (S8). Each bump is a pad
+block's origin, and it is VDD when ``c + r`` is even (S11). Each bump is a pad
 footprint of 16 um on the M9 straps, and sign-off feeds each bump's net at
 twelve points, four along each of the three straps of that net under the pad.
 
-.. list-table:: Bump nets, run S8
+.. list-table:: Bump nets, run S11
    :header-rows: 1
 
    * - row
@@ -472,24 +472,24 @@ counts each tile copy with the tile's own figure.
      - 4.99
      - 0.10
      - 3.52
-     - S8
+     - S11
    * - top, its own cells
-     - 23.67
-     - 10.12
-     - 13.51
+     - 23.60
+     - 10.13
+     - 13.42
      - 0.05
      - 2.73
-     - S8
+     - S11
    * - die, eight tiles and the top
-     - 151.85
+     - 151.77
      -
      -
      -
      -
-     - S8
+     - S11
 
-At 0.7 V the die draws 216.9 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
-1.25 times the power.
+At 0.7 V the die draws 216.8 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
+1.25 times the power (S11).
 
 IR drop
 ^^^^^^^
@@ -514,29 +514,29 @@ divided by 1.25.
      - 0.4%
      - 0.190% (1.327 mV)
      - 0.185% (1.293 mV)
-     - S8
+     - S11
    * - top, from the bumps to any cell and tile pin
      - 1.2%
-     - 0.408% (2.853 mV)
-     - 0.454% (3.181 mV)
-     - S8
+     - 0.409% (2.860 mV)
+     - 0.453% (3.169 mV)
+     - S11
    * - both levels added, at any clock buffer
      - 1.6%
      - 0.437%
      - 0.462%
-     - S8
+     - S11
    * - both levels added, at any cell
      - 2.4%
      - 0.437%
      - 0.462%
-     - S8
+     - S11
 
-At 1.25 times the power the worst drop of both levels is 0.578%, against the
+At 1.25 times the power the worst drop of both levels is 0.577%, against the
 requirements' 2% at clock buffers and 3% at other cells. On both rails the
 worst drop lies in a tile. On VDD two clock buffers share it with the same
 drop to 1 uV, ``g_tile[0].u_tile/clkbuf_4_14_0_core_clk_regs`` and
 ``g_tile[0].u_tile/clkbuf_4_15_0_core_clk_regs``. On VSS it is at
-``g_tile[4].u_tile/clkbuf_5_28__f_core_clk_regs`` (S8).
+``g_tile[4].u_tile/clkbuf_5_28__f_core_clk_regs`` (S11).
 
 The per-instance drop of the power virus on both rails is written by
 ``make ir-handoff RUN=<run>`` into ``build/handoff/ir``: one file for each
@@ -548,12 +548,10 @@ tile's supply pins.
 Open items
 ----------
 
-The top of S8 is not signed off. It fails two checks of sign-off, and every
-other check of the top passes, as do flat timing and the read-back of the
-hand-off. Its views are those of its final database, after the ECO stage.
-A later ECO stage, which routes again only the nets that it changes, cleared
-the slew pin on S8's route and signed the top off in trial S10, which is not
-a whole run; its views would differ from S8's by the stage's repair.
+Both levels of S11 are signed off with the release bars, flat timing passes
+in both modes at SS and FF, and every view of the hand-off reads back. The
+views are those of the final databases, after the ECO stage. Four items stay
+open, and none fails a check.
 
 .. list-table::
    :header-rows: 1
@@ -561,21 +559,20 @@ a whole run; its views would differ from S8's by the stage's repair.
    * - item
      - figure
      - for integration
-   * - slew at one pin of the top over the limit
-     - 354.7 ps at SS against 320 ps at ``place11874/A``, a buffer on bit 229
-       of the spine data, and 336.4 ps at TT and 326.8 ps at FF (S8)
-     - none, the pin lies inside the block
-   * - setup slack at SS away from its recorded figure
-     - +56.1 ps from the core reset synchronizer to S1 against the recorded
-       +77.8 ps, which is more than the 2% of the period that the record
-       allows (S8). The slack check itself passes, and S8's figures are now
-       the record.
-     - none
    * - the tile's ``egr_`` output delay is 370 ps against a derived 520 ps
-     - flat timing reads +429.5 ps of setup at SS from T5 to the ``egr_``
-       pins (S8)
+     - flat timing reads +429.9 ps of setup at SS from T5 to the ``egr_``
+       pins (S11)
      - none, the top's egress budget is met
    * - the tile's control mutant is caught only by an extra bench, which
        sign-off leaves out at a release
-     - 19 of 20 control mutants at a release (S8)
+     - 19 of 20 control mutants at a release (S11)
      - none
+   * - hold at FF on the source inputs is thin
+     - +2.4 ps in flat timing from ``src_data[498]`` to S1 of lane 15 (S11)
+     - the PCS must hold each ``src_`` bit at least 0 ps after the reference
+       edge at FF, as under "Source and egress timing"
+   * - the top's timing views of S11 have no VDD and VSS pg_pins
+     - ``mdf_top_slow.lib``, ``mdf_top_typical.lib`` and ``mdf_top_fast.lib``
+       of S11 list signal pins only; the flow now adds them, not yet in a
+       whole run
+     - connect VDD and VSS from the LEF and the supply netlist

@@ -29,13 +29,13 @@ figures name the run that gave them, as kept in the run records.
      - ``mdf_top``
      - 1
      - 16,000
-     - 9,643 of its own (run S8)
+     - 9,643 of its own (run S11)
      - parsers, spine stages S1 and S2, AHB-Lite slave, bridge, hub
    * - tile
      - ``mdf_tile``
      - 8
      - 26,000
-     - 33,801 at ``EQ_DEPTH`` 2 (run S8)
+     - 33,801 at ``EQ_DEPTH`` 2 (run S11)
      - crossbar, filters, equalizers, counters, tile registers
 
 Pipeline
@@ -202,7 +202,7 @@ cycles at that port's egress from its first virus word) and the two times
 ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` that bound the power
 window. Each cycle of the throughput window carries a valid word, which gives
 32 / 0.941 = 34.006 Gb/s. Run B1 measures a latency of 7 cycles and
-34.006 Gb/s on the RTL, and the sign-off of run S8 measures the same at both
+34.006 Gb/s on the RTL, and the sign-off of run S11 measures the same at both
 levels.
 
 Clocks and modes
@@ -228,8 +228,8 @@ The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
 clock ports in phase at 10 ns with ``scan_en`` at 1, so the two clocks are
 timed together in that mode. In ``func`` ``scan_en`` is 0.
 
-The two clocks' trees differ in insertion by about 420 ps at SS (493.6 ps
-against 77.5 ps, run S8), far more than any hold margin. In ``shift`` each
+The two clocks' trees differ in insertion by about 420 ps at SS (494.8 ps
+against 77.7 ps, run S11), far more than any hold margin. In ``shift`` each
 scan port is therefore timed against the clock of the register at its end of
 the chain, as in ``func``.
 With ``scan_en`` at 1 no flip-flop captures the functional data of a crossing
@@ -354,11 +354,11 @@ Tile floorplan
 --------------
 
 The tile is a 2:1 rectangle at 62% utilization. Its flip-flops are counted
-below from *Interface of ambergris-mdf*. Synthesis keeps 4,594 of the 4,618 at
-``EQ_DEPTH`` 2 (run S8). The word delay in force is limited to the depth, so in
-each equalizer its top bit is always zero and its two lower bits equal the
-tap-select bits for delays 1 and 2. Synthesis removes these 24 flip-flops as
-constant or duplicate, and function is unchanged.
+below from *Interface of ambergris-mdf*. Synthesis keeps 4,594 of the 4,618
+at ``EQ_DEPTH`` 2 (run S11). The word delay in force is limited to the depth,
+so in each equalizer its top bit is always zero and its two lower bits equal
+the tap-select bits for delays 1 and 2. Synthesis removes these 24 flip-flops
+as constant or duplicate, and function is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +423,7 @@ constant or duplicate, and function is unchanged.
      -
      - 4,618
      - 5,210
-   * - synthesized (S8 at depth 2, T1 at depth 4)
+   * - synthesized (S11 at depth 2, T1 at depth 4)
      -
      - 4,594
      - 5,202
@@ -436,10 +436,10 @@ The outline is derived from the synthesized netlist. The floorplan stage
 removes the synthesis buffers and sizes a 2:1 die so that the remaining cells
 fill 62% of the core, with a 1.08 um margin on every side that keeps the M5
 and M6 straps clear of the edge pins. This gives a core of 119.88 × 58.86 um
-and a die of 122.04 × 61.02 um (runs T2 and S8). The plan's outline was about
+and a die of 122.04 × 61.02 um (runs T2 and S11). The plan's outline was about
 115 × 57 um at ``EQ_DEPTH`` 4 (111 × 55 um at 2), from 26,000 cells, taking
 the cells other than flip-flops at about 0.08 um² each. The tile holds 33,801
-cells at synthesis (run S8), because the kit's flip-flops have only an
+cells at synthesis (run S11), because the kit's flip-flops have only an
 inverted output, which costs about 4,200 inverters, and because synthesis
 adds about 3,200 buffers that the floorplan stage removes.
 
@@ -451,40 +451,40 @@ adds about 3,200 buffers that the floorplan stage removes.
      - run
    * - die, core
      - 122.04 × 61.02 um, 119.88 × 58.86 um
-     - S8
+     - S11
    * - utilization, cells and taps
      - 62.1% at floorplan, 61.1% at placement, 64.2% after routing
-     - S8
+     - S11
    * - cells after placement
      - 32,881, and 876 taps and end caps
-     - S8
+     - S11
    * - cells and cell area after routing
      - 34,389, 4,504.1 um² without the taps
-     - S8
+     - S11
    * - SLVT share
      - 15.7% of the cells (5,406 of 34,389)
-     - S8
+     - S11
    * - scan chains
      - 16 of 287 to 288 flip-flops
-     - S8
+     - S11
    * - setup at SS after placement
      - +212.1 ps
-     - S8
+     - S11
    * - clock tree
      - 562 buffers
-     - S8
+     - S11
    * - clock insertion, mean over the registers
      - 194.3 ps at SS, 144.5 ps at TT, 115.9 ps at FF
-     - S8
+     - S11
    * - global route
      - no overflow, M2 53%, M3 47%, M4 22%, M5 6%, M6 6%
-     - S8
+     - S11
    * - setup after routing and extraction
      - +98.3 ps at SS
-     - S8
+     - S11
    * - hold after routing and extraction
      - +4.5 ps at FF
-     - S8
+     - S11
 
 The spine edge is the south long edge and the egress edge the north long edge.
 The register bus, scan and reset pins are on the west short edge, and
@@ -519,7 +519,7 @@ edges, where T1 and T5 toggle every cycle, and every 5.235 um between them,
 with a second set halfway between over T1 and the crossbar band (the lower
 20 um), 16 pairs in all. The M7 pairs (0.544 um wide) every 5.4 um are the
 tile's supply pins. The pins below are as placed in run T2, with the west
-pins on M4 as in run T5, and run S8 places the same number on each layer.
+pins on M4 as in run T5, and run S11 places the same number on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ North tiles are placed R0 and south tiles MX, so every spine edge faces the
 strip and every egress edge faces the die edge. Channels between tiles are
 plain. The floorplan script derives the strip, the channels, the margins and
 the die from the tile's abstract, and the sizes below are those of run P1,
-which run S8 repeats.
+which run S11 repeats.
 
 The strip height is set by its worst east-west crossing, which lies over the
 fourth tile column, nearest the hub, where the selects of all eight tiles
@@ -613,7 +613,7 @@ in whole row pairs. The plan's 50 um counted about 840 wires and took only
 The count leaves out the 73 wires that carry the window base, the block above
 it and the lane enables from the hub to the parsers. After placement 845 to
 883 nets cross each strip column, and the global route has no overflow, with
-M4 at 39% and M6 at 13% (run S8).
+M4 at 39% and M6 at 13% (run S11).
 
 .. list-table::
    :header-rows: 1
@@ -655,23 +655,23 @@ or south die edge.
      - run
    * - cells of its own after synthesis
      - 9,643 (estimate 16,000)
-     - S8
+     - S11
    * - cells after placement
      - 18,203, of which 10,654 are buffers and inverters, 2,581.7 um²
-     - S8
+     - S11
    * - flip-flops, lockup latches
      - 2,092, 7
-     - S8
+     - S11
    * - strip crossing after placement
      - 845 to 883 nets a column, global route without overflow (M4 39%,
        M6 13%)
-     - S8
+     - S11
    * - cells and cell area after routing and the ECO stage
-     - 19,197, 2,730.5 um² without the taps
-     - S8
+     - 19,300, 2,741.0 um² without the taps
+     - S11
    * - utilization of the core, tiles and taps included
      - 71.5%
-     - S8
+     - S11
 
 Placement adds a port buffer at every port and a repeater on every wire longer
 than 150 um, which is most of the growth from synthesis.
@@ -793,9 +793,9 @@ On these estimates the tile exceeded its share on both rails, and the top's
 figures took the tiles at the plan's 15 mW, about a quarter of their own
 estimate. On the power virus's own activity the routed tile draws 16.0 mW and
 the whole die 151.8 mW. Sign-off then reads 0.190% on VDD and 0.185% on VSS
-in the tile and 0.408% and 0.454% in the top, within the shares of 0.4 and
+in the tile and 0.409% and 0.453% in the top, within the shares of 0.4 and
 1.2, and with both levels added the worst drop is 0.437% on VDD and 0.462%
-on VSS (run S8).
+on VSS (run S11).
 
 The load for sign-off is the activity of the power virus between
 ``virus_start_ns`` and ``virus_end_ns``, taken at the typical corner. A
@@ -813,7 +813,7 @@ hold uncertainty and 5% derates early and late. Hold is also signed off at FF.
 A register-to-register path has (941 − 30) / 1.05 less a setup time, about
 860 ps. The results below are from the placed top, with global-route wire
 estimates and before the top's clock tree (run P1), and from flat timing on
-the routed design (run S8).
+the routed design (run S11).
 
 .. list-table::
    :header-rows: 1
@@ -825,33 +825,33 @@ the routed design (run S8).
    * - S1 through a parser to S2
      - 860 ps
      - local at the west end, with the window-base copy beside the parsers
-     - met (P1, S8)
+     - met (P1, S11)
    * - S2 to T1 of the far tiles
      - 860 ps
      - up to about 500 um of repeated wire
-     - +191 ps (P1), +137.7 ps (S8)
+     - +191 ps (P1), +115.0 ps (S11)
    * - hub to a tile and back (register bus)
      - 860 ps each way
      - up to about 500 um between the hub and the first tile column, the
        read data registered where it reaches the hub
      - −29.6 ps on tile 0's read data before it was registered (P1),
-       +34.0 ps on tile 4's register write data, the worst setup path of
-       flat timing (S8)
+       +42.8 ps on tile 4's register write data, the worst setup path of
+       flat timing (S11)
    * - ``src_`` pin to S1
      - (941 − 375 − 30) / 1.05, about 500 ps
      - S1 placed at the pins
-     - +206.2 ps, and +4.6 ps of hold at FF (S8)
+     - +206.5 ps, and +2.4 ps of hold at FF (S11)
    * - T5 to ``egr_`` pin
      - (941 − 330 − 30) / 1.05, about 550 ps, less the insertion difference
        below
      - T5 placed at the egress edge, port buffers in the die margin
-     - hold at FF −3.0 ps before the clock tree (P1), +429.5 ps, and
-       +46.5 ps of hold at FF (S8)
+     - hold at FF −3.0 ps before the clock tree (P1), +429.9 ps, and
+       +46.2 ps of hold at FF (S11)
    * - ``ahb_`` inputs to a register, a register to the ``ahb_`` outputs
      - (2,500 − 1,250 − 30) / 1.05, about 1,160 ps
      - ``ahb_readyout``, ``ahb_rdata`` and ``ahb_resp`` come straight from
        registers
-     - met (P1, S8)
+     - met (P1, S11)
    * - ``hclk`` to ``core_clk`` and back
      - ``set_max_delay`` of one destination period
      - hold check false, synchronizer first stages only
@@ -871,12 +871,12 @@ clock tree, not before it.
 
 The tile's own tree is built from its ``core_clk`` pin, and its insertion at
 each corner is taken from the routed tile: 194.3 ps at SS, 144.5 ps at TT and
-115.9 ps at FF, the mean over the tile's registers (run S8). The top's trunk
+115.9 ps at FF, the mean over the tile's registers (run S11). The top's trunk
 must reach each tile's clock pin earlier than the top's own registers by that
 insertion at each corner, so T1 is clocked with S2. The tile's timing views
 are written one corner per session, from an SDC without
 ``set_driving_cell``. The tile keeps about 5 ps of hold margin (+4.5 ps at FF
-after routing, run S8), because hold inside a block reads a few ps worse in
+after routing, run S11), because hold inside a block reads a few ps worse in
 flat timing.
 
 Top clock trunk
@@ -913,7 +913,7 @@ trees and their delay buffers stay LVT.
 
    * - zone
      - column point
-     - registers (run S8)
+     - registers (run S11)
      - holds
    * - 0
      - 68.6 um
@@ -944,7 +944,7 @@ come out later on routed wires than on the estimate, and by different
 amounts. In a trial without it, the hub's zone was about 80 ps later than the
 tiles' flip-flops on global-route wires after being within 10 ps at placement
 (run C3). The reference register of the port budgets is chosen again after
-the second balance. In run S8 the tiles' flip-flops are clocked at 490.1 ps
+the second balance. In run S11 the tiles' flip-flops are clocked at 490.1 ps
 at SS on global-route wires, and the mean arrivals of zones 0 to 3 are
 489.2, 481.7, 481.7 and 478.8 ps.
 
@@ -956,7 +956,7 @@ reached at 311 to 321 ps at SS on the placement estimate, and global route
 gives +9.6 ps of setup at SS and +6.1 ps of hold at FF (run C3). With the
 SLVT trunk the built top reaches them at 264.7 to 272.3 ps at SS on the
 placement estimate and at 288.8 to 300.2 ps on global-route wires, and global
-route gives +26.9 ps of setup at SS and +8.7 ps of hold at FF (run S8).
+route gives +26.9 ps of setup at SS and +8.7 ps of hold at FF (run S11).
 
 Clock insertion at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -967,7 +967,7 @@ T5 launches at the trunk's arrival at its tile plus the tile's insertion. With
 the trunk balanced against S2 that is close to the reference, but it is
 measured rather than assumed, because the trunk and the tile's tree do not
 scale alike between corners. The tile's tree alone grows by a factor of 1.68
-from FF to SS (run S8). These rules follow:
+from FF to SS (run S11). These rules follow:
 
 * S1 takes the arrival of S2, the hub and the tiles' T1 (zone 0), so that
   arrival is the reference for both port groups and the S1 to S2 step needs
@@ -976,7 +976,7 @@ from FF to SS (run S8). These rules follow:
   derates on its whole insertion (about 33 ps at FF) as a hold requirement.
   Each ``src_`` and ``scan_in`` port buffer is therefore a delay cell (HB1 to
   HB4), the smallest that leaves 10 ps of hold (15 ps for scan inputs that
-  enter a tile), chosen after the clock tree is built. In run S8 that took
+  enter a tile), chosen after the clock tree is built. In run S11 that took
   668 port buffers and 182 hold buffers at the clock tree stage, where in run
   S1 hold repair had put about 2,300 buffers at the west end and overflowed
   its global route. A lead of S1 on its own branch from the trunk's root was
@@ -992,32 +992,32 @@ from FF to SS (run S8). These rules follow:
      * - insertion
        - SS
        - FF
-       - run S8
+       - run S11
      * - greatest to any T5
        - 620 ps
        - 400 ps
-       - 530.5 ps SS, 359.1 ps FF
+       - 531.7 ps SS, 359.9 ps FF
      * - greatest to S1
        - 620 ps
        - 400 ps
-       - 531.0 ps SS, 357.0 ps FF
+       - 532.0 ps SS, 357.4 ps FF
      * - least to S1
        -
        - 300 ps
-       - 310.4 ps FF
+       - 311.3 ps FF
 
 * The egress budget from T5 is (941 − 330 − 30) / 1.05 less the greatest T5
-  insertion above the reference, which is 126 ps at SS with the limit above
-  and a reference of 493.6 ps (run S8), so T5's clock-to-output, the tile's
+  insertion above the reference, which is 125 ps at SS with the limit above
+  and a reference of 494.8 ps (run S11), so T5's clock-to-output, the tile's
   T5 to pin path, the top's egress wire and its port buffer share about
   430 ps. The tile's own ``egr_`` output delay is derived from it as 330 ps
-  plus the top's egress path (about 60 ps) plus those 126 ps, about 520 ps.
+  plus the top's egress path (about 60 ps) plus those 125 ps, about 520 ps.
   The tile's constraints still carry 370 ps, about 150 ps looser than that.
-  Flat timing reads the whole path at +429.5 ps of setup at SS and +46.5 ps
-  of hold at FF (S8), so nothing fails, but the tile's value is to be brought
+  Flat timing reads the whole path at +429.9 ps of setup at SS and +46.2 ps
+  of hold at FF (S11), so nothing fails, but the tile's value is to be brought
   to the derived one.
 * The source budget is 500 ps from the reference less S1's insertion above
-  it, and flat timing reads +206.2 ps at SS and +4.6 ps of hold at FF (S8).
+  it, and flat timing reads +206.5 ps at SS and +2.4 ps of hold at FF (S11).
 * The least insertion to S1 (at FF) and the greatest to T5 (at SS) are given
   with the hand-off views, because the PCS and the serializers must be clocked
   at that arrival. Counted from the ``core_clk`` port edge instead, ``src_``
@@ -1047,12 +1047,12 @@ stage of a synchronizer.
      - 4,594
      - 16
      - 287 to 288
-     - S8
+     - S11
    * - top
      - 2,092
      - 8
      - 261 to 262
-     - S8
+     - S11
 
 The chains of each level are within 5% of each other in length. The top's
 chains are grouped at the west end (S1, parsers, S2) and the east end (AHB
@@ -1063,7 +1063,7 @@ two clocks arrive in phase at their ports but with different insertion. No
 chain ends on the first stage of a synchronizer: the common stitch moves the
 nearest other flip-flop of the same clock to the chain's end. The top has 7
 lockup latches, and over all 136 chains of the die the lengths are 261 to
-288, the longest 10.3% above the shortest (run S8). This spread is reported
+288, the longest 10.3% above the shortest (run S11). This spread is reported
 and not limited.
 
 The RTL ties each top ``scan_out`` port low until the chains are stitched.
@@ -1118,12 +1118,13 @@ on both levels, and ``make signoff`` rebuilds both levels from a clean checkout
 and runs the command and the project's own checks. What is not met yet stands in
 ``signoff/pending`` with its figure.
 
-In run S8 (``make release`` at commit ``8e5d35b``) the tile passes sign-off.
-The top fails two items and passes every other, slack included. One pin is
-over the slew limit (``place11874/A``, 354.7 ps at SS against 320 ps), and
-the record fails because the top's setup slack of +56.1 ps at SS differs from
-the recorded +77.8 ps by more than 2% of the period. The project's own checks
-below all pass in that run.
+In run S11 (``make release`` at commit ``291f124``) both levels pass sign-off
+with the release bars, the tile on 27 checks and the top on 29. The top's
+slack is +62.6 ps of setup at SS and +2.5 ps of hold at FF. In the earlier
+release run S8 the top failed on one pin over the slew limit
+(``place11874/A``, 354.7 ps at SS against 320 ps), because its ECO stage
+routed every net again from its guides. The stage now routes again only the
+nets that it changes. The project's own checks below all pass in run S11.
 
 .. list-table::
    :header-rows: 1
@@ -1181,35 +1182,35 @@ The project's own checks cover what the command does not measure:
        printed
      - the tile's 16 chains pass, and all 136 chains pass through the
        routed top with its eight tiles. A netlist with a cut chain and one
-       with a bypassed flip-flop both fail (S8)
+       with a bypassed flip-flop both fail (S11)
    * - four-state simulation (Icarus)
      - no control output is unknown after reset
-     - passes on the RTL of ``8e5d35b``, and fails on its two bad cases
-       (S8)
+     - passes on the RTL of ``291f124``, and fails on its two bad cases
+       (S11)
    * - flat timing
      - setup at SS and hold at FF across both levels, with the tiles'
        parasitics, including S2 to the nearest tiles' T1 and the port budgets
        with the insertion of both levels
-     - passes in both modes. Setup +34.0 ps at SS, hold +3.5 ps at FF, S2 to
-       T1 hold +30.6 ps at FF, and every insertion limit met (S8)
+     - passes in both modes. Setup +42.8 ps at SS, hold +2.4 ps at FF, S2 to
+       T1 hold +31.2 ps at FF, and every insertion limit met (S11)
    * - IR at clock buffers and per instance
      - both levels added, at most 1.6% at clock buffers and 2.4% elsewhere at
        the workload's power
      - 0.437% on VDD and 0.462% on VSS at clock buffers in a tile, and the
-       same at the worst cell (S8)
+       same at the worst cell (S11)
    * - SLVT share
      - at most 32% of the cells at each level
-     - tile 15.7%, top 6.3% (S8)
+     - tile 15.7%, top 6.3% (S11)
    * - utilization and shape
      - 62% and 2:1 for the tile
-     - 64.2% after routing, aspect 2.000 (S8)
+     - 64.2% after routing, aspect 2.000 (S11)
    * - channel widths
      - at most 10 um
-     - 7.56 um on the routed top (S8)
+     - 7.56 um on the routed top (S11)
    * - chain lengths
      - within 5% at each level
      - tile 287 to 288, top 261 to 262, die 261 to 288 (10.3%, reported
-       only) (S8)
+       only) (S11)
 
 RTL freeze
 ----------
@@ -1257,6 +1258,6 @@ seen (*Interface of ambergris-mdf*, section "Core reset"). Software then writes
 the window base, the masks and the port settings, and enables the lanes last.
 
 The die is 526.2 × 167.9 um. It takes 48 bumps on a 45 um array, VDD and VSS
-alternating. At the power virus's power in run S8 (151.8 mW over the die,
+alternating. At the power virus's power in run S11 (151.8 mW over the die,
 16.0 mW a tile, see "Power grid and IR drop") a VDD bump carries about 9 mA on
 average and about 12 mA over a tile.

@@ -312,3 +312,25 @@ holds the figures of the last recorded sign-off run.
      - top 19,300 cells, 71.5%
      - ``70c8318``
      - ``s8_release.rst``
+   * - S11
+     - tile
+     - SIGNOFF PASS with the release bars (release 1.0, ``291f124``)
+     - +98.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 122.04 x 61.02 um, 34,389 cells, 64.2%
+     - ``70c8318``
+     - ``s11_release.rst``
+   * - S11
+     - top
+     - SIGNOFF PASS with the release bars (release 1.0, ``291f124``); flat timing passes
+     - +62.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 526.2 x 167.9 um, 19,300 cells, 71.5%
+     - ``70c8318``
+     - ``s11_release.rst``

@@ -13,7 +13,7 @@ the register bridge and hub, and a registered spine. It carries eight copies
 of one hardened tile, `mdf_tile`, each of which drives eight egress ports
 through a crossbar, filters, skew equalizers and counters.
 
-![the routed top over eight routed tiles, run S8](runs/images/top_route.png)
+![the routed top over eight routed tiles, run S11](runs/images/top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -23,73 +23,66 @@ records are in [runs/](runs/index.rst).
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its run, S8, is `make release` (`make signoff`
-with the sign-off tool's release bars) in a clean clone of commit `8e5d35b`,
-on 8 threads from an empty build folder, in 11,239 s (record in
-runs/s8_release.rst). **The tile is signed off with the release bars (SIGNOFF
-PASS); the top is not**: it fails on one pin's slew (354.7 ps at SS against
-320 ps) and on its record (setup +56.1 ps against the +77.8 ps recorded from
-S5). Every other check of the top passes, slack included, and flat timing of
-both levels passes in both modes at SS and FF. The hand-off read-back and
-every check of the project's own pass.
+Release 1.0 is commit `291f124`. Its run, S11, is `make release` (`make
+signoff` with the sign-off tool's release bars) in a clean clone of that
+commit, on 8 threads from an empty build folder, in 10,089 s (record in
+runs/s11_release.rst). It ended with **SIGNOFF PASS at both levels with the
+release bars** (tile 27 checks, top 29), the top built on that run's tile.
+Flat timing of both levels passes in both modes at SS and FF, the hand-off
+reads back in full, and every check of the project's own passes.
 
-The slew pin was under the limit before the top's ECO stage (268.7 ps) and
-over it after the stage's new detailed route of every net. The stage of
-commit `e2bdf73` routes again only the nets that it changes. In trial S10,
-S8's routed top went through that stage, its GDS and sign-off in a copy of
-S8's build: **SIGNOFF PASS mdf_top, 29 checks** (setup +62.6 ps at SS, hold
-+2.5 ps at FF), and flat timing of both levels passes in both modes (setup
-+42.8 ps at SS, hold +2.4 ps at FF). S10 is not a whole run, so release 1.0
-waits for one `make release` of that commit or a later one. The commits on
-main after `e2bdf73` change documents, records and one comment in the trunk's
-script.
+The commits on main after `291f124` change documents and run records, one
+comment in the top's grid script, the ECO stage's date on a database that it
+writes unchanged (`ec9099e`, so that make does not run the stage again), and
+VDD and VSS pg_pins in the top's timing views (`3dbfc4a`). No whole run has
+been made of them.
 
 ## Targets and results
 
-Figures from run S8 (commit `8e5d35b`, RTL of commit `70c8318`).
+Figures from run S11 (commit `291f124`, RTL of commit `70c8318`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, source lane to egress | at most 8 cycles | 7 cycles | S8 |
-| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S8 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes | S8 |
-| tile setup / hold, routed | 0 or better | +98.3 ps SS / +4.5 ps FF | S8 |
-| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | S8 |
-| tile utilization | 62% placed, within a point | 61.1% placed, 64.2% routed | S8 |
-| tile static IR drop, power virus | share of 0.4% | 0.190% VDD, 0.185% VSS at 16.02 mW | S8 |
-| top sign-off | SIGNOFF PASS | FAIL: electrical (1 slew pin), record (setup); 27 checks pass | S8 |
-| top setup / hold, routed | 0 or better | +56.1 ps SS / +4.6 ps FF | S8 |
-| top slew | at most 320 ps | 1 pin over, `place11874/A` 354.7 ps at SS | S8 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean, pass | S8 |
-| top static IR drop, power virus | share of 1.2% | 0.454% VSS, 0.408% VDD at 151.85 mW | S8 |
-| top global route | no overflow | no overflow | S8 |
-| top die, channels | channels at most 10 um | 526.2 x 167.9 um, channels 7.56 um | S8 |
-| top cells | estimate 16,000 | 9,643 synthesized, 19,197 after routing (71.5%) | S8 |
-| SLVT share | at most 32% | tile 15.7%, top 6.3% | S8 |
-| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S8 |
-| flat timing, both levels | 0 or better | setup +34.0 ps SS, hold +3.5 ps FF; S2 to T1 hold +30.6 ps FF | S8 |
-| insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 530.5 / 359.1 ps; S1 531.0 / 357.0 ps, least 310.4 ps at FF | S8 |
-| hand-off read-back | every view reads back | pass, with its six bad cases | S8 |
-| scan shift, 136 chains; four-state simulation | pass | pass, pass | S8 |
-| coverage | 90% lines and branches | tile 95.1% / 93.3%, top 97.5% / 96.7% | S8 |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 19 of 20 with the release bars; top 30 of 30, 20 of 20 | S8 |
+| latency, source lane to egress | at most 8 cycles | 7 cycles | S11 |
+| lowest port rate in the power virus | at least 34.0 Gb/s | 34.006 Gb/s | S11 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes | S11 |
+| tile setup / hold, routed | 0 or better | +98.3 ps SS / +4.5 ps FF | S11 |
+| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | S11 |
+| tile utilization | 62% placed, within a point | 61.1% placed, 64.2% routed | S11 |
+| tile static IR drop, power virus | share of 0.4% | 0.190% VDD, 0.185% VSS at 16.02 mW | S11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, both modes | S11 |
+| top setup / hold, routed | 0 or better | +62.6 ps SS / +2.5 ps FF | S11 |
+| top slew | at most 320 ps | 266.2 ps at SS (`place11962/A`) | S11 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean, pass | S11 |
+| top static IR drop, power virus | share of 1.2% | 0.409% VDD, 0.453% VSS at 151.77 mW | S11 |
+| top global route | no overflow | no overflow | S11 |
+| top die, channels | channels at most 10 um | 526.2 x 167.9 um, channels 7.56 um | S11 |
+| top cells | estimate 16,000 | 9,643 synthesized, 19,300 after routing (71.5%) | S11 |
+| SLVT share | at most 32% | tile 15.7%, top 6.3% | S11 |
+| chains | within 5% at each level | tile 1.003x, top 1.004x, 136 chains 1.103x | S11 |
+| flat timing, both levels | 0 or better | setup +42.8 ps SS, hold +2.4 ps FF; S2 to T1 hold +31.2 ps FF | S11 |
+| insertion from `core_clk` | T5, S1 at most 620 ps SS, 400 ps FF; S1 at least 300 ps FF | T5 531.7 / 359.9 ps; S1 532.0 / 357.4 ps, least 311.3 ps at FF | S11 |
+| hand-off read-back | every view reads back | pass, with its six bad cases | S11 |
+| scan shift, 136 chains; four-state simulation | pass | pass, pass | S11 |
+| coverage | 90% lines and branches | tile 95.1% / 93.3%, top 97.5% / 96.7% | S11 |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 19 of 20 with the release bars; top 30 of 30, 20 of 20 | S11 |
 
 Static IR drop on the final databases of both levels, added at every
 instance and clock buffer: 0.437% VDD and 0.462% VSS at the workload's power,
-against shares of 1.6% at clock buffers and 2.4% at any cell (run S8). At 1.25
-times that power the drop scales to 0.546% VDD and 0.578% VSS, against the
-requirements' 2% at clock buffers and 3% per rail. The tile alone is 0.190%
-(0.237% at 1.25 times), the top alone 0.454% (0.568%). The per-instance files
-of the hand-off (`make ir-handoff`, also run by `make signoff`) give the same
-worst figures; their summaries and the die's drop map are in
-`runs/ir_handoff/`, written by S8. The power grid as built, generated from
-S8's databases, is a section of the specification.
+against shares of 1.6% at clock buffers and 2.4% at any cell (run S11). At
+1.25 times that power the drop scales to 0.546% VDD and 0.577% VSS, against
+the requirements' 2% at clock buffers and 3% per rail. The tile alone is
+0.190% (0.237% at 1.25 times), the top alone 0.453% (0.566%). The
+per-instance files of the hand-off (`make ir-handoff`, also run by `make
+signoff`) give the same worst figures; their summaries and the die's drop
+map are in `runs/ir_handoff/`, written by S11. The power grid as built,
+generated from S11's databases, is a section of the specification.
 
-On 8 threads the tile took about 45 minutes to GDS (34 of them in detailed
-route) and 10 minutes of sign-off; the top took 10 minutes to its detailed
-route, 34 minutes of detailed route, 38 minutes of ECO stage and about 30
-minutes of sign-off (mutants and DRC most of it); the hand-off and the
-project's own checks about 20 minutes.
+On 8 threads the tile took 50 minutes to GDS (39 of them in detailed route)
+and 12 minutes of sign-off; the top took 10 minutes to its detailed route, 31
+minutes of detailed route, 23 minutes of ECO stage and 23 minutes of
+sign-off (DRC and mutants most of it); the hand-off and the project's own
+checks 19 minutes.
 
 ## RTL freeze
 
@@ -98,59 +91,51 @@ here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed:
+Closed (run S11 unless named):
 
-- Tile: SIGNOFF PASS in both modes from a clean clone, with the release bars
-  too (S8, as in S3 and S6), with the lane selects split at a fanout of 32;
-  DRC and LVS clean. The control mutant `request_valid_q` is caught by a
-  tile-level testbench run as an extra bench (19 of 20 with the release bars,
-  which leave extra benches out).
-- Top: hold met at every corner (+4.6 ps at FF, S8) with the ECO stage's
-  incremental global route, which keeps the guides of the nets it does not
-  change; setup met (+56.1 ps at SS); DRC, LVS, equivalence, gate-level
-  simulation, power, IR, structure and crossings pass (S8). Global route
-  ends with no overflow, and overflow is not passed to the detailed router.
-- Flat timing of both levels passes in both modes at SS and FF (S8), with the
+- Tile: SIGNOFF PASS in both modes with the release bars, with the lane
+  selects split at a fanout of 32; DRC and LVS clean. The control mutant
+  `request_valid_q` is caught by a tile-level testbench run as an extra bench
+  (19 of 20 with the release bars, which leave extra benches out).
+- Top: SIGNOFF PASS in both modes with the release bars on that run's tile.
+  Setup +62.6 ps at SS and hold +2.5 ps at FF, no slew pin, DRC, LVS,
+  equivalence, gate-level simulation, power, IR, structure and crossings
+  pass. Global route ends with no overflow, and overflow is not passed to the
+  detailed router. The ECO stage at both levels, run by `make signoff`,
+  removes and routes again only the nets that it changes.
+- Flat timing of both levels passes in both modes at SS and FF, with the
   insertion to T5 and S1 inside its limits at both corners since the trunk's
   buffers are SLVT (design review, row 28).
 - Hand-off: views with SDCs that read without the sign-off tool, supply-net
   DEF, supply netlists with VDD and VSS ports at both levels, the tile's
   Liberty with VDD and VSS as pg_pins, per-instance IR of each level and the
-  die, manifest and read-back, all from S8 (`make handoff`, run by `make
-  signoff`). The power grid as built, the per-instance IR summaries and the
-  integration notes come from S8's databases.
-- Record: S8's top setup (+56.1 ps) lay 21.7 ps from S5's recorded figure,
-  so both levels were signed off again with `--record` on S8's databases
-  (tile SIGNOFF PASS; top failing only the slew pin), and `runs/signoff.csv`
-  now holds S8's figures.
+  die, manifest naming the clean commit and the run, and read-back, all from
+  S11 (`make handoff`, run by `make signoff`). The power grid as built, the
+  per-instance IR summaries and the integration notes come from S11's
+  databases.
+- Record: `runs/signoff.csv` holds S11's figures, written by `signoff run
+  --record` at both levels on S11's databases.
+- `signoff/pending` is empty.
 - The tile's 4,594 flip-flops against the 4,618 counted from the RTL:
   in each equalizer the word delay in force is limited to the depth, so its
   top bit is constant and its two lower bits equal two tap-select bits, and
   synthesis removes these 24 (traced in a flat Yosys run of the tile's RTL;
   the specification says so under "Tile floorplan").
-- The ECO stage at both levels, run by `make signoff`, now removes and routes
-  again only the nets it changes (commit `e2bdf73`); on S8's route it left no
-  slew pin and hold at +2.4 ps at FF (trial E2).
 
 Open:
 
-- Top slew (in `signoff/pending`): `place11874/A` at 354.7 ps at SS in S8.
-  It was at 268.7 ps before the ECO stage, whose detailed route of every net
-  laid the net's 130 um branch to that pin on more resistive wire. Trial S9
-  (a wider margin for buffering slow loads) moved the miss to another pin
-  (`place9899/A`, 328.3 ps). The stage of commit `e2bdf73` keeps the wires of
-  unchanged nets; trials E2 and S10 cleared the pin and signed the top off,
-  but no whole run has covered that commit yet.
 - Hold margins are thin: the top's hold at FF is +2.5 ps and flat hold +2.4
-  ps in S10 (+4.6 and +3.5 ps in S8), where the ECO stage repairs to 12 ps
-  on estimated wires and the route of the changed nets takes most of it back.
-- Release 1.0: not made, since the top of S8 is not signed off and S10 is
-  not a whole run.
-- The least S1 insertion at FF has 10.4 ps of room over its 300 ps floor
-  (S8), and flat setup at SS is +34.0 ps (S8, tile 4's register write data
-  from the hub).
-- The tile's `egr_` output delay is 370 ps against the derived budget
-  (design review row 27); nothing fails meanwhile.
+  ps, both on `src_data[498]` into lane 15's S1. The ECO stage repairs hold to
+  12 ps on estimated wires, and the route of the changed nets takes most of
+  it back.
+- The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor.
+- The tile's `egr_` output delay is 370 ps against the derived budget of
+  about 520 ps (design review row 27); nothing fails meanwhile (flat setup
+  +429.9 ps at SS, hold +46.2 ps at FF on those paths).
+- The top's timing views of S11 have no VDD and VSS pg_pins, since the
+  top's database has no supply terminals. Commit `3dbfc4a` adds them; on
+  S11's top database its three views read back with pg_pins VDD and VSS and
+  unchanged timing, but no whole run has been made of it.
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
 
