@@ -519,10 +519,24 @@ Counters
 Each port counts forwarded frames and cut frames in 32-bit counters that wrap
 at 2^32. A frame is forwarded when its end enters the filter register in the
 forwarding state, and cut each time the filter table above says "cut"; the
-counter changes at that same edge. A write of any
-value to a counter clears it. When an increment and a clear fall on the same
-edge, the counter becomes 1. A read returns the value before any increment or
-clear at the edge at which the read is performed.
+counter changes at that same edge.
+
+A read of a counter that is answered OKAY returns the counter's value and
+clears it, and a write of any value clears it too. The access is performed at
+one ``core_clk`` edge. A read returns the value before any increment or clear
+at that edge, and the counter is cleared at that same edge. When an increment
+and a clear fall on the same edge, the counter becomes 1, so the frame counted
+at that edge is returned by the next read. Successive reads answered OKAY
+therefore return every counted frame exactly once, as long as no write clears
+the counter in between and fewer than 2^32 frames are counted between two
+reads.
+
+A counter read answered with ERROR clears nothing, except that a read in
+flight when a core reset comes may have been performed before the reset,
+which clears the counter anyway (section "Core reset"). A read that a fabric
+reset leaves without an answer may have cleared the counter, and the frames
+that it held are then lost (section "Fabric reset"). No other read has a side
+effect.
 
 Register map
 ------------
@@ -581,12 +595,12 @@ OKAY.
        32k + i
    * - + 0x18
      - ``PORT_FORWARDED``
-     - RW, write clears
+     - RC, read or write clears
      - 0
      - forwarded frame count
    * - + 0x1C
      - ``PORT_CUT``
-     - RW, write clears
+     - RC, read or write clears
      - 0
      - cut frame count
 
@@ -675,14 +689,17 @@ ends may be answered either way, and it is never performed with a wrong
 result.
 
 A write that was in flight when the core reset came may or may not have been
-performed before the reset, and is then overwritten by the reset. Clock gates
-are open while the reset is asserted, so gated registers are reset too.
+performed before the reset, and is then overwritten by the reset. In the same
+way a counter read in flight may have cleared its counter before the reset,
+which clears the counter in any case. Clock gates are open while the reset is
+asserted, so gated registers are reset too.
 
 Fabric reset
 ^^^^^^^^^^^^
 
 ``hresetn`` is synchronous to ``hclk`` and resets the AHB slave and the
-fabric side of the register bridge. It leaves every core register as it was.
+fabric side of the register bridge. It leaves every core register as it was,
+apart from the counter that an abandoned read clears (below).
 While ``hresetn`` is low the slave holds ``ahb_readyout`` high and
 ``ahb_resp`` low and accepts no transfer. A transfer in the first cycle after
 ``hresetn`` rises is accepted and served normally.
@@ -694,6 +711,15 @@ when its acknowledge is seen or when the core domain is seen in reset, and
 the bridge raises no new request until the acknowledge of the old one is
 low, so the old request's answer can never be taken for a new one. The slave
 never answers the old request.
+
+The bridge raises the request of an accepted transfer at the first ``hclk``
+edge of its data phase, or later if the acknowledge of an abandoned request
+is still high. A read of ``PORT_FORWARDED`` or ``PORT_CUT`` whose request was
+raised before ``hresetn`` fell is performed in ``core_clk`` all the same. It
+clears the counter, and the value that it read is returned to nobody, so the
+frames that the counter held at that edge are lost. A counter read whose
+request was not yet raised when ``hresetn`` fell is never performed and clears
+nothing.
 
 Scan
 ----

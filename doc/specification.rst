@@ -139,10 +139,12 @@ Units
      - word delay of 0 to ``EQ_DEPTH`` (2), then a bit slip of 0 to 31
    * - ``mdf_port_counters``
      - tile, 8
-     - forwarded and cut frame counters, 32 bits each
+     - forwarded and cut frame counters, 32 bits each, cleared by a read or a
+       write
    * - ``mdf_tile_regs``
      - tile
-     - register decode, port settings written and in force, read data
+     - register decode, counter clears, port settings written and in force,
+       read data
    * - ``mdf_sync``, ``mdf_reset_sync``, ``mdf_clock_gate``
      - both
      - wrappers for synchronizers, reset synchronizers and the ICG cell
@@ -178,9 +180,11 @@ port. A frame's last ``s`` bits leave in the next cycle, either in the first
 word of a frame that follows back to back or in a flush word.
 
 The counters count a forwarded frame when its end enters the filter register
-in the forwarding state, and a cut frame each time the filter cuts one. The
-cycle-exact rules of all four units are in *Interface of ambergris-mdf*
-(sections "Decision", "Filter", "Equalizer" and "Counters").
+in the forwarding state, and a cut frame each time the filter cuts one. A read
+returns a counter's value and clears it at the same edge, so software collects
+every frame once without a write between its reads. The cycle-exact rules of
+all four units are in *Interface of ambergris-mdf* (sections "Decision",
+"Filter", "Equalizer" and "Counters").
 
 Normal operation
 ----------------
@@ -286,7 +290,9 @@ Fabric reset
 ``hresetn`` is synchronous to ``hclk``, as AHB-Lite specifies. It is used
 directly as the synchronous reset of the slave and of the bridge's fabric side,
 and it is timed like the other AHB inputs. A fabric reset leaves the core
-registers as they were, and a transfer in the first cycle after it is served.
+registers as they were, apart from a counter cleared by a read that it
+abandons (see "Counter reads"), and a transfer in the first cycle after it is
+served.
 
 Register bridge
 ^^^^^^^^^^^^^^^
@@ -349,6 +355,51 @@ These rules keep the bridge correct when one side is reset alone:
 The outcomes at the ports, and the eight ``hclk`` cycles within which the end
 of a core reset is seen, are in *Interface of ambergris-mdf* (section
 "Resets").
+
+Counter reads
+^^^^^^^^^^^^^
+
+A read of ``PORT_FORWARDED`` or ``PORT_CUT`` clears the counter at the edge at
+which the tile performs it, which is also the edge at which its read data is
+taken. The read travels as follows:
+
+1. The slave accepts the transfer, and the bridge raises its request at the
+   first ``hclk`` edge of the data phase.
+2. The core side sees the request through its synchronizer and starts the
+   access, and the hub drives the tile register bus for one cycle.
+3. The tile samples the request at edge ``e`` and performs it at ``e + 1``. A
+   read or a write of a counter raises that port's clear, which opens the
+   counter's clock gate, so the counter loads 0, or 1 when a frame is counted
+   at that edge. The read data register takes the old value at the same edge.
+4. The hub takes the read data at ``e + 2`` and completes the access. The core
+   side keeps the value and raises the acknowledge, and the slave answers OKAY
+   with it once the acknowledge is seen.
+
+The tile clears on every counter access that reaches it, so an access that is
+answered ERROR must be refused before it leaves the fabric side. The slave
+refuses a read that is not a word or not aligned, and the bridge's fabric side
+raises no request while the core domain is in reset, so neither reaches the
+tile.
+
+A core reset alone leaves no clear behind that the reset does not make itself.
+The bridge's core side and the hub enter reset two cycles before the tiles. A
+read that the hub has not put on the tile register bus by then is never
+performed and is answered ERROR. One that it has may still be performed in
+those two cycles. A performed read is answered OKAY with its value if its
+acknowledge reaches the fabric side before the reset does, and ERROR
+otherwise. Either way the tile's reset then clears the counter, so the frames
+counted after the read are lost to the reset like every other count.
+
+A fabric reset alone does not stop a read whose request has been raised. The
+request, the hold registers and the whole core side are left as they are by
+``hresetn``, so the tile performs the read, clears the counter and passes its
+value to the core side, which keeps it and raises the acknowledge. The
+launched flag has been cleared, so the slave never answers, and the kept value
+is overwritten by the next access. The frames that the counter held at that
+edge are lost, and later reads again return each frame once from that edge
+on. A read whose request was not yet raised, because ``hresetn`` was low at
+the first edge of its data phase or an abandoned request was still in its
+handshake, is dropped with the slave's state and clears nothing.
 
 Tile floorplan
 --------------
@@ -1007,15 +1058,19 @@ from FF to SS (run S11). These rules follow:
        - 311.3 ps FF
 
 * The egress budget from T5 is (941 − 330 − 30) / 1.05 less the greatest T5
-  insertion above the reference, which is 125 ps at SS with the limit above
-  and a reference of 494.8 ps (run S11), so T5's clock-to-output, the tile's
-  T5 to pin path, the top's egress wire and its port buffer share about
-  430 ps. The tile's own ``egr_`` output delay is derived from it as 330 ps
-  plus the top's egress path (about 60 ps) plus those 125 ps, about 520 ps.
-  The tile's constraints still carry 370 ps, about 150 ps looser than that.
-  Flat timing reads the whole path at +429.9 ps of setup at SS and +46.2 ps
-  of hold at FF (S11), so nothing fails, but the tile's value is to be brought
-  to the derived one.
+  insertion above the reference, which is 620 − 494.8 = 125.2 ps at SS with
+  the limit above and a reference of 494.8 ps (run S11), so T5's
+  clock-to-output, the tile's T5 to pin path, the top's egress wire and its
+  port buffer share about 430 ps. The tile's own ``egr_`` output delay is
+  derived from it as 330 ps plus the top's egress path (about 60 ps) plus
+  those 125.2 ps, which is 515.2 ps. The tile's ECO carries 515.2 ps in its
+  constraints and its sign-off configuration, in place of the 370 ps that was
+  set before the top's trunk existed and that the released constraints keep.
+  On the routed tile of run S11, timed with 515.2 ps and its extracted
+  parasitics, the ``egr_`` paths have +270.1 ps of setup at SS (+415.3 ps at
+  370 ps) and +50.1 ps of hold at FF, which the change does not move, so the
+  tile meets the derived budget as built. Flat timing reads the whole path at
+  +429.9 ps of setup at SS and +46.2 ps of hold at FF (S11).
 * The source budget is 500 ps from the reference less S1's insertion above
   it, and flat timing reads +206.5 ps at SS and +2.4 ps of hold at FF (S11).
 * The least insertion to S1 (at FF) and the greatest to T5 (at SS) are given
