@@ -43,7 +43,7 @@ scan-shift-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(VERIF_CELLS)
 SCAN_FAULT_CHAIN = 5
 
 scan-shift-faults: scan-shift-tile
-	@for fault in cut bypass; do \
+	@for fault in cut bypass spare; do \
 	  folder=$(VERIF_BUILD)/scan_fault/$$fault; \
 	  python3 tests/cases/verif_scan_cut.py $$fault $(SCAN_FAULT_CHAIN) $(SCAN_TILE_RUN)/trace.json \
 	    $(SCAN_TILE_NETLIST) $$folder/mdf_tile.v || exit 1; \
@@ -53,6 +53,7 @@ scan-shift-faults: scan-shift-tile
 	  case $$fault in \
 	    cut) expected="scan_in\[$(SCAN_FAULT_CHAIN)\]: broken" ;; \
 	    bypass) expected="is on no chain" ;; \
+	    spare) expected="spare_999_999_SDFHx1 is on no chain" ;; \
 	  esac; \
 	  grep "^FAIL" $$folder/run.log | head -n 3; \
 	  grep -q "$$expected" $$folder/run.log \
@@ -62,7 +63,7 @@ scan-shift-faults: scan-shift-tile
 
 # four-state simulation of the RTL, in both release orders (the core first, then the fabric first)
 FOUR_STATE = tb/four_state/run.sh
-FOUR_STATE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FOUR_STATE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FOUR_STATE_FILTER = $(VERIF_BUILD)/four_state/filter_no_reset/mdf_filter.sv
 
 four-state: $(VERIF_BUILD)/cells/clock_gates.v

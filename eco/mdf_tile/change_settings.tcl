@@ -1,0 +1,14 @@
+# functional patch
+set change_patch eco/mdf_tile/read_clear.tcl
+
+# spare cells
+# The kit has no two-input multiplexer, so AO22 with the group's inverter on the select stands
+# for one. The flip-flop is the scan cell of the chains.
+set spare_kinds {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_share 1.0
+set core [$block getCoreArea]
+set spare_region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]

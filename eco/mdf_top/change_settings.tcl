@@ -1,0 +1,30 @@
+# the top's RTL is unchanged
+set change_patch ""
+
+# spare cells
+# The kit has no two-input multiplexer, so AO22 with the group's inverter on the select stands
+# for one. The flip-flop is the scan cell of the chains.
+set spare_kinds {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_share 1.0
+
+# the strip between the two rows of tiles, across the core
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set strip_bottom [$core yMin]
+set strip_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+  } else {
+    set strip_top [expr {min($strip_top, [$box yMin])}]
+  }
+}
+set spare_region [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$strip_top / double($dbu)}]]
