@@ -56,6 +56,9 @@ Views
    * - per-instance IR drop, both rails
      - ``build/handoff/ir`` (``make ir-handoff RUN=<run>``)
      - the same files
+   * - spare cells
+     - ``mdf_top.spares.txt``
+     - ``mdf_tile.spares.txt``
 
 Each Liberty file was written in a session of its own corner from an SDC
 with the clocks and output loads alone. It has no driving cell, which the
@@ -407,6 +410,79 @@ Every clock gate is a kit ICG cell whose test enable is ``scan_en``, buffered
 inside the tile. Each tile has 56 of them (448 in the die) and the top none.
 With ``scan_en`` at 1 every gate is open.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for later metal-only changes. They stand in
+groups on a regular grid, over the whole core of ``mdf_tile`` and over the
+strip of ``mdf_top`` between the two rows of tiles. Each group has one tie
+cell and one cell of each kind below, all LVT. The number of groups is set so
+that they take about 1% of the level's cell area before the change, and each
+group starts at the centre of its grid cell and is legalized into the nearest
+free sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - use
+   * - ``spare_<column>_<row>_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - holds every input of the group low
+   * - ``spare_<column>_<row>_INVx1``, ``_BUFx2``, ``_NAND2x1``, ``_NOR2x1``,
+       ``_AOI21x1``, ``_OAI21x1``, ``_XOR2x1``
+     - the cell of that name, ``_ASAP7_75t_L``
+     - logic
+   * - ``spare_<column>_<row>_AO22x1``
+     - ``AO22x1_ASAP7_75t_L``
+     - a 2:1 multiplexer with the group's inverter on the select, because the
+       kit has none
+   * - ``spare_<column>_<row>_SDFHx1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - a flip-flop, the scan cell of the chains
+
+Columns count from the west and rows from the south. Every input of a spare
+cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is on its
+group's tie net, and every output is open. The cells are marked do-not-touch,
+so the repair after the change leaves them as they are. They serve no
+function and stand outside the scan chains, so the chain figures under "Test"
+do not count the spare flip-flops. The scan shift simulation and the SLVT
+share leave a cell out as a spare only while it is wired as one.
+
+The hand-off lists the spare cells of each level in ``<level>.spares.txt``.
+After a header line that names the level, its database and the run, each line
+gives one cell: instance, cell, x and y in um, orientation and tie net, sorted
+by instance name. The place is the lower left corner of the placed cell in the
+level's own coordinates, as DEF gives it, so the tile's spare cells stand in
+every tile copy at the place that the copy's orientation gives. The hand-off's
+read-back holds each list against the level's final database and fails on a
+spare cell that is missing, moved or wired otherwise, and on a level without
+spare cells.
+
+Using a spare cell
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change leaves every cell where it is and changes wires and vias
+alone. The ECO's change stage (``eco/change.tcl``) is the model:
+
+1. Take from the list the nearest spare cell of the kind needed, measured
+   from the pins that it will reach.
+2. Move its inputs from the tie net to the nets of the fix. An input that the
+   fix does not use stays on the tie net, at 0.
+3. Connect its output to the loads of the fix.
+4. Destroy the wires of every net that the change touches, give them guides
+   from an incremental global route and route them in detailed route. Every
+   other wire stays as it is.
+5. Sign the result off with a configuration whose ``[frozen]`` table starts
+   from the database with the spare cells and keeps ``base_layers``, which
+   fails on any cell added, removed, resized or moved.
+
+A spare flip-flop that is put to use must also be stitched into a scan chain,
+with ``SE`` on ``scan_en``, because the scan checks hold every flip-flop that
+is no longer wired as a spare to a chain. A change in the tile reaches all
+eight copies.
+
 Power
 -----
 
@@ -559,9 +635,11 @@ open, and none fails a check.
    * - item
      - figure
      - for integration
-   * - the tile's ``egr_`` output delay is 370 ps against a derived 520 ps
-     - flat timing reads +429.9 ps of setup at SS from T5 to the ``egr_``
-       pins (S11)
+   * - the tile's ``egr_`` output delay is the derived 515.2 ps in the
+       tile's ECO, while the tile's SDC in the hand-off of S11 carries 370 ps
+     - +270.1 ps of setup at SS on the ``egr_`` paths of S11's routed tile at
+       515.2 ps, and +429.9 ps in flat timing from T5 to the ``egr_`` pins
+       (S11)
      - none, the top's egress budget is met
    * - the tile's control mutant is caught only by an extra bench, which
        sign-off leaves out at a release

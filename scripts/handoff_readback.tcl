@@ -1,5 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common/kit.tcl
+source $root/scripts/spare_cells.tcl
 set_thread_count 2
 
 set level $::env(HANDOFF_LEVEL)
@@ -7,6 +8,8 @@ set step $::env(HANDOFF_STEP)
 set detail [expr {[info exists ::env(HANDOFF_DETAIL)] ? $::env(HANDOFF_DETAIL) : "-"}]
 set item [string trim "$step $level [expr {$detail eq "-" ? "" : $detail}]"]
 set roles {ss slow tt typical ff fast}
+# the level's final database, which the spare list is held against
+set database [expr {[info exists ::env(HANDOFF_DB)] ? [file normalize $::env(HANDOFF_DB)] : ""}]
 
 set failures 0
 proc verdict {passed text {name ""}} {
@@ -316,8 +319,77 @@ switch $step {
       "[file tail $sdc] read without a warning, clocks [join $clocks {, }]"}]
   }
 
+  spares {
+    # the spare list against the spare cells of the database: the same instances, cells, places
+    # and tie nets
+    set list_file $level/$level.spares.txt
+    require [list $list_file]
+    if {$database eq "" || ![file isfile $database]} {
+      stop "no database to hold $list_file against ('$database')"
+    }
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [spare_cells $block] cells problems
+    if {[dict size $cells] == 0} {
+      lappend problems "[file tail $database] holds no spare cells"
+    }
+
+    set listed {}
+    set file [open $list_file]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set header [lindex $lines 0]
+    if {![regexp "^# spare cells of $level in \\S+, run \\S+: instance cell x_um y_um orient tie_net\$" $header]} {
+      lappend problems "header '$header' does not name $level, its database and its run"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]]
+          || ![string is double -strict [lindex $fields 3]]} {
+        lappend problems "line $number: unparsed line '$line'"
+        continue
+      }
+      lassign $fields name master x y orient tie_net
+      if {[dict exists $listed $name]} {
+        lappend problems "$name listed twice"
+      }
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      dict set listed $name [list $master $x $y $orient $tie_net]
+    }
+    foreach name [lsort -dictionary [dict keys $listed]] {
+      if {![dict exists $cells $name]} {
+        lappend problems "$name is listed but is no spare cell of the database"
+      } elseif {[dict get $listed $name] ne [dict get $cells $name]} {
+        lassign [dict get $listed $name] master x y orient tie_net
+        set listed_text "$master at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient on $tie_net"
+        lassign [dict get $cells $name] master x y orient tie_net
+        lappend problems "$name listed as $listed_text, the database has\
+          $master at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient on $tie_net"
+      }
+    }
+    foreach name [lsort -dictionary [dict keys $cells]] {
+      if {![dict exists $listed $name]} {
+        lappend problems "$name of the database is missing from the list"
+      }
+    }
+
+    set groups 0
+    dict for {name cell} $cells {
+      if {[string match TIELO* [lindex $cell 0]]} {
+        incr groups
+      }
+    }
+    verdict [expr {[llength $problems] == 0}] [expr {[llength $problems] ? "[file tail $list_file]: [brief $problems]" : \
+      "[file tail $list_file]: [dict size $cells] spare cells in $groups groups as in [file tail $database],\
+      every input on its group's tie net and every output open"}]
+  }
+
   default {
-    stop "step '$step' is none of views, netlist, supply, sdc"
+    stop "step '$step' is none of views, netlist, supply, sdc, spares"
   }
 }
 

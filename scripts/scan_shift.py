@@ -23,6 +23,7 @@ BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 TIE = re.compile(r"^TIE(LO|HI)x")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|D[HL]Lx)")
+SPARE = re.compile(r"^(spare_\d+_\d+_)\w+$")
 # data pin in, data pin out of the cells that a chain may pass
 THROUGH = {"buffer": ("A", "Y"), "inverter": ("A", "Y"), "flop": ("SI", "QN"), "latch": ("D", "Q")}
 
@@ -182,6 +183,7 @@ class Graph:
 
     def __init__(self, module, directions, blocks):
         self.module = module
+        self.directions = directions
         self.drivers = defaultdict(list)
         self.loads = defaultdict(list)
         self.cells = {}
@@ -322,6 +324,31 @@ def trace_chain(graph, start_port, tiles, problems):
             return chain
 
 
+def spare_flops(graph, flops):
+    """Scan flip-flops that are spare cells: named as one, with every input on a net that its
+    group's tie cell drives for the group alone, and every output open."""
+    spares = set()
+    for name in flops:
+        found = SPARE.match(name)
+        if not found:
+            continue
+        group = found.group(1)
+        pins = graph.pins[name]
+        spare = True
+        for pin, direction in graph.directions[graph.cells[name]].items():
+            bit = pins.get(pin)
+            if direction == "output":
+                spare &= bit is None or not graph.loads[bit]
+                continue
+            drivers = graph.drivers[bit] if bit is not None else []
+            spare &= len(drivers) == 1 and drivers[0][0].startswith(group) \
+                and bool(TIE.match(graph.cells.get(drivers[0][0], ""))) \
+                and all(load.startswith(group) for load, _ in graph.loads[bit])
+        if spare:
+            spares.add(name)
+    return spares
+
+
 def trace_level(graph, tiles):
     problems = []
     chains = {}
@@ -330,15 +357,18 @@ def trace_level(graph, tiles):
         chains[bit] = trace_chain(graph, bit, tiles, problems)
     flops = [name for name, cell in graph.cells.items() if cell != "assign" and SCAN_FLOP.match(cell)]
     chained = {cell for chain in chains.values() for cell in chain["cells"]}
-    for name in sorted(set(flops) - chained)[:20]:
+    # spare flip-flops stay off the chains until a change wires them in
+    spares = spare_flops(graph, set(flops) - chained)
+    unchained = set(flops) - chained - spares
+    for name in sorted(unchained)[:20]:
         problems.append(f"scan flip-flop {name} is on no chain")
-    if len(set(flops) - chained) > 20:
-        problems.append(f"{len(set(flops) - chained) - 20} more scan flip-flops are on no chain")
+    if len(unchained) > 20:
+        problems.append(f"{len(unchained) - 20} more scan flip-flops are on no chain")
     for name, cell in graph.cells.items():
         if cell != "assign" and SEQUENTIAL.match(cell) and not SCAN_FLOP.match(cell) \
                 and not LATCH.match(cell):
             problems.append(f"{name} ({cell}) is a flip-flop without scan")
-    return chains, problems, len(flops)
+    return chains, problems, len(flops) - len(spares), len(spares)
 
 
 def block_ports(graph, inst):
@@ -392,9 +422,9 @@ def prepare(arguments):
     tile_modules = read_netlist(arguments.tile)
     tile = tile_modules["mdf_tile"]
     tile_graph = Graph(tile, directions, {})
-    tile_chains, problems, tile_flops = trace_level(tile_graph, {})
-    report = {"tile": {"flops": tile_flops, "chains": tile_chains}, "problems": problems}
-    lines = [f"tile {arguments.tile}: {tile_flops} scan flip-flops"]
+    tile_chains, problems, tile_flops, tile_spares = trace_level(tile_graph, {})
+    report = {"tile": {"flops": tile_flops, "spares": tile_spares, "chains": tile_chains}, "problems": problems}
+    lines = [f"tile {arguments.tile}: {tile_flops} scan flip-flops and {tile_spares} spare flip-flops"]
     for bit, chain in tile_chains.items():
         lines.append(f"  tile {bit} -> {chain['out']}: {chain['flops']} flip-flops, "
                      f"{chain['inverters']} inversions, {chain['buffers']} buffers, {chain['latches']} latches")
@@ -403,10 +433,10 @@ def prepare(arguments):
     if arguments.top:
         top = read_netlist(arguments.top)["mdf_top"]
         top_graph = Graph(top, directions, {"mdf_tile": tile})
-        top_chains, top_problems, top_flops = trace_level(top_graph, {"mdf_tile": tile_chains})
+        top_chains, top_problems, top_flops, top_spares = trace_level(top_graph, {"mdf_tile": tile_chains})
         problems.extend(top_problems)
-        report["top"] = {"flops": top_flops, "chains": top_chains, "tile_ports": {}}
-        lines.append(f"top {arguments.top}: {top_flops} scan flip-flops of its own")
+        report["top"] = {"flops": top_flops, "spares": top_spares, "chains": top_chains, "tile_ports": {}}
+        lines.append(f"top {arguments.top}: {top_flops} scan flip-flops of its own and {top_spares} spare flip-flops")
         for bit, chain in top_chains.items():
             through = f" through {', '.join(chain['tiles'])}" if chain["tiles"] else ""
             lines.append(f"  top {bit} -> {chain['out']}: {chain['flops']} flip-flops, "

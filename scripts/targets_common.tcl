@@ -1,3 +1,5 @@
+source scripts/spare_cells.tcl
+
 set level [expr {[info exists ::env(TARGETS_LEVEL)] ? $::env(TARGETS_LEVEL) : "tile"}]
 set database [expr {[info exists ::env(TARGETS_DB)] ? $::env(TARGETS_DB) : "build/mdf_$level/6_final.odb"}]
 set out_dir [expr {[info exists ::env(TARGETS_OUT)] ? $::env(TARGETS_OUT) : "build/checks"}]

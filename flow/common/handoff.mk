@@ -9,6 +9,9 @@ HANDOFF_LEVELS = mdf_tile mdf_top
 HANDOFF_ROLES = slow typical fast
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
+# constraints that a change adds after a level's own, as its sign-off reads them
+HANDOFF_SDC_EXTRA_mdf_tile ?=
+HANDOFF_SDC_EXTRA_mdf_top ?=
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: handoff-views handoff-manifest handoff-run-name handoff-readback handoff-selftest
@@ -23,7 +26,7 @@ handoff-run-name:
 # so that it reads outside the checkout and without the sign-off tool.
 define handoff_level
 HANDOFF_FILES += $(addprefix $(1)/$(1),.gds .lef .v .pg.v $(HANDOFF_ROLES:%=_%.lib) \
-  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc))
+  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) .spares.txt)
 
 $(HANDOFF_OUT)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/6_final.gds | handoff-run-name
 	@mkdir -p $$(@D)
@@ -51,13 +54,21 @@ $(HANDOFF_OUT)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb scripts/handoff
 	  > $(HANDOFF_CHECKS)/logs/netlist_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_CHECKS)/logs/netlist_$(1).log; rm -f $$@; false; }
 
+# spare cells for metal-only changes, one a line with its place and tie net
+$(HANDOFF_OUT)/$(1)/$(1).spares.txt: $(HANDOFF_BUILD)/$(1)/6_final.odb scripts/handoff_spares.tcl scripts/spare_cells.tcl \
+  | handoff-run-name
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/logs
+	SPARE_DB=$$< SPARE_LIST=$$@ SPARE_RUN=$(RUN) $(HANDOFF_OPENROAD) scripts/handoff_spares.tcl \
+	  > $(HANDOFF_CHECKS)/logs/spares_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECKS)/logs/spares_$(1).log; rm -f $$@; false; }
+
 $(HANDOFF_OUT)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.tcl \
-  $(HANDOFF_BUILD)/$(1)/6_final.odb | handoff-run-name
+  $(HANDOFF_SDC_EXTRA_$(1)) $(HANDOFF_BUILD)/$(1)/6_final.odb | handoff-run-name
 	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/logs
 	awk '$$$$1 == "source" && $$$$2 ~ /^constraints\// { \
 	  while ((getline line < $$$$2) > 0) print line; \
 	  if (close($$$$2) < 0) { print "missing " $$$$2 > "/dev/stderr"; exit 1 }; next } \
-	  { print }' $$< > $(HANDOFF_CHECKS)/$(1).$$*.inlined.sdc || { rm -f $$@; false; }
+	  { print }' $$< $(HANDOFF_SDC_EXTRA_$(1)) > $(HANDOFF_CHECKS)/$(1).$$*.inlined.sdc || { rm -f $$@; false; }
 	HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_BUILD)/$(1)/views HANDOFF_TILE_VIEWS=$(HANDOFF_BUILD)/mdf_tile/views \
 	  HANDOFF_DB=$(HANDOFF_BUILD)/$(1)/6_final.odb HANDOFF_SDC_IN=$(HANDOFF_CHECKS)/$(1).$$*.inlined.sdc \
 	  HANDOFF_SDC_OUT=$$@ $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_CHECKS)/logs/sdc_$(1)_$$*.log 2>&1 \
@@ -90,10 +101,11 @@ handoff-manifest: | handoff-run-name
 	$(HANDOFF_MANIFEST)
 
 # Each view is read back in a session of its own from inside the hand-off folder, so that
-# nothing of the checkout stands in for a missing file. Every step runs, and any failure, or a
-# step that gives no result, fails the whole.
+# nothing of the checkout stands in for a missing file. The spare list alone is held against the
+# level's final database. Every step runs, and any failure, or a step that gives no result,
+# fails the whole.
 HANDOFF_STEPS = $(foreach level,$(HANDOFF_LEVELS),$(level):views:- $(level):supply:- \
-  $(HANDOFF_CORNERS:%=$(level):netlist:%) $(HANDOFF_MODES:%=$(level):sdc:%))
+  $(HANDOFF_CORNERS:%=$(level):netlist:%) $(HANDOFF_MODES:%=$(level):sdc:%) $(level):spares:-)
 
 handoff-readback:
 	@mkdir -p $(HANDOFF_CHECKS)/logs
@@ -116,7 +128,8 @@ handoff-readback:
 	  IFS=: read level name detail <<< "$$item"; \
 	  label="$$name $$level"; [ "$$detail" = - ] || label="$$label $$detail"; \
 	  step "$$label" env HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_LEVEL=$$level HANDOFF_STEP=$$name \
-	    HANDOFF_DETAIL=$$detail $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl; \
+	    HANDOFF_DETAIL=$$detail HANDOFF_DB=$(HANDOFF_BUILD)/$$level/6_final.odb \
+	    $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl; \
 	done; \
 	echo "handoff-readback: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -150,7 +163,7 @@ handoff-selftest:
 	}; \
 	readback() { \
 	  env HANDOFF_DIR=$$1 HANDOFF_LEVEL=$$2 HANDOFF_STEP=$$3 HANDOFF_DETAIL=$$4 \
-	    $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl; \
+	    HANDOFF_DB=$(HANDOFF_BUILD)/$$2/6_final.odb $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl; \
 	}; \
 	dir=$$(case_dir handoff_bad_port); \
 	rm $$dir/mdf_tile/mdf_tile.func.sdc; \
@@ -177,4 +190,15 @@ handoff-selftest:
 	rm $$dir/mdf_tile/mdf_tile.pg.v; \
 	expect_fail handoff_no_supply_netlist "^FAIL supply mdf_tile: missing mdf_tile/mdf_tile.pg.v" \
 	  readback $$dir mdf_tile supply -; \
+	dir=$$(case_dir handoff_spare_moved); \
+	rm $$dir/mdf_tile/mdf_tile.spares.txt; \
+	awk 'NR == FNR { x[$$1] = $$2; y[$$1] = $$3; next } ($$1 in x) { $$3 = x[$$1]; $$4 = y[$$1] } { print }' \
+	  tests/cases/handoff_spare_moved.txt $(HANDOFF_OUT)/mdf_tile/mdf_tile.spares.txt > $$dir/mdf_tile/mdf_tile.spares.txt; \
+	expect_fail handoff_spare_moved "^FAIL spares mdf_tile: .*spare_0_0_INVx1 listed as INVx1_ASAP7_75t_L at 1.026 1.08 " \
+	  readback $$dir mdf_tile spares -; \
+	dir=$$(case_dir handoff_spare_missing); \
+	rm $$dir/mdf_top/mdf_top.spares.txt; \
+	grep -v "^spare_0_0_SDFHx1 " $(HANDOFF_OUT)/mdf_top/mdf_top.spares.txt > $$dir/mdf_top/mdf_top.spares.txt; \
+	expect_fail handoff_spare_missing "^FAIL spares mdf_top: .*spare_0_0_SDFHx1 of the database is missing from the list" \
+	  readback $$dir mdf_top spares -; \
 	exit $$failed

@@ -55,6 +55,8 @@ targets-selftest:
 	top="TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_SELFTEST_TOP_DB) TARGETS_OUT=$(TARGETS_SELFTEST_DIR)"; \
 	expect_fail targets_slvt_swap "^FAIL slvt_share_tile [0-9]" \
 	  env $$tile TARGETS_FAULT=tests/cases/targets_slvt_swap.tcl $(TARGETS_OPENROAD) scripts/vt_share.tcl; \
+	expect_fail targets_slvt_spare_names "^FAIL slvt_share_tile [0-9]" \
+	  env $$tile TARGETS_FAULT=tests/cases/targets_slvt_spare_names.tcl $(TARGETS_OPENROAD) scripts/vt_share.tcl; \
 	expect_fail targets_tile_wide "^FAIL tile_aspect [0-9]" \
 	  env $$tile TARGETS_FAULT=tests/cases/targets_tile_wide.tcl $(TARGETS_OPENROAD) scripts/tile_shape.tcl; \
 	expect_fail targets_channel_wide "^FAIL channel_width [0-9]" \
