@@ -201,58 +201,6 @@ dict for {name pins} $nets_after {
     lappend changed $name
   }
 }
-# A released cell beside a new one can lose the pin access that its wires were drawn for, and
-# the detailed router then stops (DRT-1231 on the scan pins of flip-flops), so the nets of the
-# released cells within a site of a new cell, in its row and the rows above and below it, are
-# routed again too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set new_names {}
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
-set rows {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets {}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set entries {}
-  foreach row [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {[dict exists $rows $row]} {
-      lappend entries {*}[dict get $rows $row]
-    }
-  }
-  foreach entry $entries {
-    lassign $entry x0 x1 other
-    if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set neighbour_nets [$net getName] 1
-      }
-    }
-  }
-}
-set changed_names {}
-foreach name $changed {
-  dict set changed_names $name 1
-}
-set neighbours 0
-foreach name [dict keys $neighbour_nets] {
-  if {![dict exists $changed_names $name]} {
-    lappend changed $name
-    incr neighbours
-  }
-}
-
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -261,8 +209,9 @@ foreach name $changed {
 }
 global_route -end_incremental -congestion_report_file $reports/change_congestion_incremental.rpt
 
-# The detailed router can still stop on a released pin that has lost its access point (DRT-1231).
-# The pin's net then loses its wires as well, and the route is run again.
+# The detailed router can stop on a released pin of an untouched net that has lost its access
+# point (DRT-1231, on scan pins of flip-flops). The pin's net then loses its wires as well, and
+# the route is run again.
 set log_file $build/logs/change.log
 set access_nets {}
 for {set round 0} {1} {incr round} {
@@ -315,6 +264,9 @@ if {[llength $unrouted] > 0 || ![design_is_routed]} {
   error "change: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 19]"
 }
 
+# the frozen repair, fill and view scripts read a routed database by its stage name
+write_db $build/5_2_route.odb
+
 set drc 0
 set drc_file [open $reports/change_drc.rpt]
 foreach line [split [read $drc_file] \n] {
@@ -358,8 +310,8 @@ puts $report [format "spare cells %d, %.1f um2, %.2f%% of the released cell area
 puts $report [format "utilization of the core %.1f%% before, %.1f%% after" \
   [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $final_area / $core_area}]]
 puts $report [format "released cells moved %d" [llength $moved]]
-puts $report [format "nets routed again %d (%d of them for a new neighbour's pin access, %d for a lost access point), antenna repair rounds %d" \
-  [expr {[llength $changed] + [llength $access_nets]}] $neighbours [llength $access_nets] $antenna_rounds]
+puts $report [format "nets routed again %d (%d of them for a lost access point), antenna repair rounds %d" \
+  [expr {[llength $changed] + [llength $access_nets]}] [llength $access_nets] $antenna_rounds]
 foreach name $access_nets {
   puts $report "  routed again for a lost access point: $name"
 }
@@ -367,5 +319,3 @@ puts $report [format "route drc violations %d, antenna violations %d" $drc $ante
 close $report
 puts [exec cat $reports/change.rpt]
 
-# the frozen repair, fill and view scripts read a routed database by its stage name
-write_db $build/5_2_route.odb
