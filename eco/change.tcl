@@ -264,9 +264,6 @@ if {[llength $unrouted] > 0 || ![design_is_routed]} {
   error "change: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 19]"
 }
 
-# the frozen repair, fill and view scripts read a routed database by its stage name
-write_db $build/5_2_route.odb
-
 set drc 0
 set drc_file [open $reports/change_drc.rpt]
 foreach line [split [read $drc_file] \n] {
@@ -275,6 +272,11 @@ foreach line [split [read $drc_file] \n] {
   }
 }
 close $drc_file
+
+# The frozen repair, fill and view scripts read a routed database by its stage name. A route
+# with violations is kept under another name for study, and the stage fails after its report.
+set clean [expr {$drc == 0 && $antennas == 0}]
+write_db [expr {$clean ? "$build/5_2_route.odb" : "$build/change_failed.odb"}]
 
 # report
 # the core less the hardened blocks in it
@@ -318,4 +320,7 @@ foreach name $access_nets {
 puts $report [format "route drc violations %d, antenna violations %d" $drc $antennas]
 close $report
 puts [exec cat $reports/change.rpt]
+if {!$clean} {
+  error "change: the route has $drc violations and $antennas antenna violations, see $reports/change_drc.rpt"
+}
 
