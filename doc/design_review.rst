@@ -7,8 +7,9 @@ severity, the fix that the specification now carries, and the test or run that
 covers it. Rows 1 to 13 come from the first reading of the plan, rows 14 to 18
 from a second reading, rows 19 and 20 from writing the specification, rows 21
 to 23 from the first runs, rows 24 to 27 from a reading of a proposed change
-to the top's clock and read data capture, and row 28 from a reading of the
-SLVT clock trunk. Each change was read against the requirements,
+to the top's clock and read data capture, row 28 from a reading of the
+SLVT clock trunk, and rows 29 to 33 from a reading of release 1.1's change to
+the counter reads. Each change was read against the requirements,
 without the design's history, by working concrete paths through it. The last
 column names run S11, the release run of commit ``291f124``, wherever S11
 covers the row, and otherwise the run that covers it, with its result, or says
@@ -17,6 +18,12 @@ explain a fix, with the run that gave them. Runs are named as in the run
 records, and the testbench's runs in run B1 by their own names. Every
 testbench run passes on the RTL of both levels (B1). The sign-off of run S11
 ran every one again at both levels, and each passed.
+
+Rows 29 to 33 each work one case of the counter reads through a test of its
+own, which the change's patch adds to the testbench of release 1.1 and which
+runs after an existing test in one of its runs. A case that holds is kept as a
+row of severity none. Each of these tests passes on release 1.1's RTL at both
+levels except the one of row 30, which fails and stays in the testbench.
 
 The testbench is itself checked by mutants (run M1), and S11's sign-off ran
 them again with the same figures. At the top it catches 30 of 30 mutants and
@@ -247,7 +254,7 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        SS and 359.9 ps at FF, and S1's is 311.3 to 357.4 ps at FF. ``src_`` to
        S1 has +206.5 ps of setup at SS and +2.4 ps of hold at FF, and T5 to
        ``egr_`` +429.9 ps of setup at SS and +46.2 ps of hold at FF. The
-       tile's ``egr_`` output delay is still 370 ps against a derived 520 ps
+       tile's ``egr_`` output delay is the derived 515.2 ps in the tile's ECO
        (row 27).
    * - 19
      - The top mesh was sized from the average bump current of the die. A
@@ -354,11 +361,16 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
    * - 27
      - The tile's ``egr_`` output delay of 370 ps was set before the top's
        trunk existed. Derived as the specification asks, from the greatest
-       T5 insertion, it is about 520 ps.
+       T5 insertion, it is 515.2 ps.
      - low
-     - Open. The whole path is read in flat timing, at +429.9 ps of setup at
-       SS and +46.2 ps of hold at FF (S11), so nothing fails meanwhile.
-     - Not yet changed. The tile's constraints carry 370 ps in run S11.
+     - Taken in the tile's ECO, whose constraints and sign-off configuration
+       carry 515.2 ps, which is 330 ps plus the top's egress path of about
+       60 ps plus 125.2 ps, the insertion limit to T5 of 620 ps less the
+       reference of 494.8 ps at SS. The released constraints keep 370 ps.
+     - On the routed tile of run S11 timed with 515.2 ps, the ``egr_`` paths
+       have +270.1 ps of setup at SS, against +415.3 ps at 370 ps, and
+       +50.1 ps of hold at FF, which the change does not move. Tile sign-off
+       and flat timing are judged on the changed tile.
    * - 28
      - SLVT buffers in the top's clock trunk, proposed to give the FF
        insertion room under its 400 ps limit, leave the least S1 insertion at
@@ -376,3 +388,95 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        T5 up to 359.9 ps at FF, 11.3 ps over the floor, and S2 to T1 hold
        +31.2 ps at FF. Trial E2: the tiles' clock pins within 1.7 ps of the
        routed top after the stage.
+   * - 29
+     - A core reset alone during a counter read (row 16 for a read that
+       clears). A read of a busy counter is raced by a core reset that falls
+       at ten phases from the read's address phase to past its answer, with
+       the counter counting or standing still. The reset lasts the four
+       cycles that ``core_clk`` must run, or until the raced read is answered,
+       and a counter read follows in the first ``hclk`` cycle after the longer
+       one. With ``stop_clock``, ``core_clk`` stops after its four cycles of a
+       longer reset and ``core_rst_n`` rises while it is stopped. The
+       interface manual allows an OKAY with the count at the read's edge or
+       an ERROR, and the reset clears the counter either way. Holds. The
+       raced reads are answered ERROR up to a fall about 10 ns after the
+       address phase and OKAY with the count held from about 11 ns on, every
+       counter reads 0 after the reset, the reads in the first cycle after it
+       are answered ERROR, and the reads after the last reset add up to every
+       frame counted since it. A clear left behind by a stale read would not
+       show in the counts, because the reset leaves every counter at 0 and
+       every port disabled.
+     - none
+     - None needed.
+     - ``read_clear_core_reset``, in the runs ``core_reset`` and
+       ``core_reset`` with ``stop_clock``. Passes at both levels.
+   * - 30
+     - A fabric reset alone during a counter read (row 17 for a read that
+       clears). The counters stand still, and ``hresetn`` is sampled low first
+       in each ``hclk`` cycle from the read's address phase (cycle 1) to past
+       its answer (cycle 8). The read follows an idle bus, an ordinary access
+       with one idle cycle between, or an ordinary access back to back (its
+       address phase in the last cycle of that access's answer). By the
+       interface manual the request is raised at the first edge of the data
+       phase, so a read cut in cycle 1 or 2 clears nothing and one cut in
+       cycle 3 or later clears the counter. After an idle bus this holds. Back
+       to back, reads cut in cycle 3 or 4 leave the counter with its count,
+       because the bridge raises a request only once it sees the previous
+       access's acknowledge low, which reaches the fabric side through two
+       synchronizer stages three or four ``hclk`` edges after that access's
+       answer. With one idle cycle the request is often raised one edge late
+       too, though none of the test's cut reads falls there. Nothing is
+       counted twice, but the outcome differs from the manual's.
+     - low
+     - Open. Either the interface manual (sections "Fabric reset" and
+       "Counters") and the specification (section "Counter reads") say that
+       the request waits for the previous acknowledge and that a counter read
+       cut before it is raised may or may not clear the counter, or the RTL
+       raises the request at the first edge of the data phase.
+     - ``read_clear_fabric_reset``, in the run ``fabric_reset``. Fails at
+       both levels on 3 of its 48 cut reads, all back to back, in cycles 3
+       and 4.
+   * - 31
+     - A counter read performed at an edge at which its counter counts. A port
+       fed one-word frames back to back counts a cut frame at every edge, so
+       every read of its ``PORT_CUT`` falls on such an edge, and a port fed
+       11-word frames counts a forwarded frame at every eleventh edge. By the
+       interface manual the read returns the count before the edge and leaves
+       the counter at 1. Holds. The 96 counter reads on 16 ports, two in each
+       tile, add up to every frame counted, and a counter that loaded 0 at
+       such an edge would lose one frame a read. For a forwarded counter a read
+       one edge before the increment leaves the same counts, so the cut
+       counters decide the case.
+     - none
+     - None needed.
+     - ``read_clear_same_edge``, in the run ``runts``. Passes at both levels.
+   * - 32
+     - A counter read next to a write clear of the same counter in both
+       orders, and two reads of one counter, each pair back to back on the bus
+       (the second address phase in the last cycle of the first answer) and
+       with one idle cycle between. By the interface manual two reads return
+       every frame once, a write loses only the frames counted between its
+       edge and the read's, and a read after a write returns the frames
+       counted from the write's edge on. Holds. The testbench had no access
+       back to back on the bus before this test.
+     - none
+     - None needed.
+     - ``read_clear_back_to_back``, in the run ``lost_end``. Passes at both
+       levels.
+   * - 33
+     - Reads of every other register, and accesses to a counter that are
+       answered ERROR or are not accepted, while the counters count at full
+       rate. The accesses are every other size, word addresses off by 1 to 3,
+       unmapped addresses that share a counter's low address bits (at 0x0xxx,
+       0x18xx, 0x3xxx, 0x5xxx and 0x9xxx), an ERROR answer back to back with a
+       counter read, IDLE and BUSY transfers, an unselected transfer and one
+       with ``ahb_ready`` low, and reads of the port's other registers back to
+       back with a counter read. By the interface manual none of them clears
+       a counter. Holds, and the counter reads add up to every frame counted.
+       Accesses during a core reset are answered ERROR (row 29), and a clear
+       then would not show, because the reset clears every counter.
+     - none
+     - None needed.
+     - ``read_clear`` (every other register of all 64 ports), in the run
+       ``registers``, and ``read_clear_refused``, in the run ``bit_slip``.
+       Both pass at both levels.

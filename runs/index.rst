@@ -334,3 +334,25 @@ holds the figures of the last recorded sign-off run.
      - 526.2 x 167.9 um, 19,300 cells, 71.5%
      - ``70c8318``
      - ``s11_release.rst``
+   * - E3
+     - tile
+     - trial of release 1.1's change stage on release 1.0's database: route held 1,369 violations, stage stopped before writing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40 spare groups, 33 patch cells, no released cell moved
+     - ``70c8318`` with ``eco/read_clear.patch``
+     - ``e3_eco_trial.rst``
+   * - E3
+     - top
+     - trial of release 1.1's change stage: route held 265 violations, mostly on spare tie nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23 spare groups, 230 cells, 24 nets routed again
+     - ``70c8318``
+     - ``e3_eco_trial.rst``

@@ -21,7 +21,71 @@ of the plan is [doc/design_review.rst](doc/design_review.rst), and chip
 integration is described in [doc/integration.rst](doc/integration.rst). Run
 records are in [runs/](runs/index.rst).
 
-## Release 1.0
+## Release 1.1 (in progress)
+
+Release 1.1 is release 1.0 changed as an ECO on its routed databases, not
+implemented again. It holds one change request and spare cells for later
+metal-only fixes:
+
+- A read of `PORT_FORWARDED` or `PORT_CUT` that is answered OKAY returns the
+  count and clears the counter at the edge at which it is performed, so
+  software can sum counts over time (interface manual, "Counters";
+  specification, "Counter reads"). A write still clears.
+- Spare cells at both levels, about 1% of each level's cell area on a regular
+  grid, inputs on tie cells and outputs open (integration notes, "Spare
+  cells").
+- The tile's `egr_` output delay at the derived 515.2 ps (design review row
+  27).
+
+The frozen design stays as released, so that make rebuilds release 1.0's
+databases: `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` are those of
+release 1.0, and the released RTL is `rtl/` itself, unchanged since the RTL
+freeze at commit `70c8318` (`git diff 70c8318 -- rtl` prints nothing in a
+clean clone). The change lives in `eco/`:
+
+- `eco/read_clear.patch` changes the RTL, the reference model and the bench;
+  make applies it to a copy in `build/eco/source`, whose `design.json` names
+  the copy.
+- `eco/change.tcl` reads release 1.0's routed and repaired database of each
+  level, removes the tile's old counter clears with the gates that drove only
+  them, builds the new clears from the request registers, adds the spare
+  cells, legalizes the new cells with every released cell locked, and routes
+  only the nets that it touches. The frozen repair, fill, GDS and view
+  scripts then run on `build/eco`.
+- `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` sign release
+  1.1 off with the same limits, a `[frozen]` table against release 1.0's
+  database, and the tile's new egress budget. The equivalence check judges
+  the ECO netlist against the changed RTL, synthesized only as its reference.
+
+`make signoff` (and `make release`) builds release 1.0's tile and top with
+the frozen flow, then the ECO of both levels, their sign-off, the hand-off
+and the project's own checks on release 1.1's databases.
+
+Status: release 1.1 is not made, and nothing of it is signed off. No whole
+run of it has been made. Trial E3 (record in runs/e3_eco_trial.rst) ran the
+change stage at both levels on release 1.0's databases in a working build:
+
+- Top (spare cells only): 23 groups of 10 cells, 230 cells and 28.5 um2, 1.04%
+  of the released cell area, every point of the strip within 22.3 um of a
+  group; no released cell moved and 24 nets routed again. The detailed route
+  held 265 violations to its last iteration, most on the groups' tie nets,
+  each of which ties 22 inputs inside a few micrometres. The stage now fails
+  on such a route; the tie wiring is to be spread before the next run.
+- Tile (the read-and-clear patch and spare cells): 40 groups, 400 cells and
+  33 patch cells legalized with no released cell moved. The router lost the access point of a
+  few untouched scan pins (DRT-1231) and the stage routes their nets again.
+  The detailed route then held 1,369 violations to its last iteration, 645
+  of them against the supply rails and 368 on the tie nets, and the stage
+  stopped on a Tcl error after its antenna check (cause not found) before
+  writing the database.
+
+No repair, fill, GDS, view, sign-off, hand-off or own check of release 1.1
+has run, so the ECO report against release 1.0 (cells added, removed, resized
+and moved, nets routed again, and each sign-off figure before and after, from
+`scripts/release_figures.py compare runs/release_1.0_figures.csv`) is not yet
+written.
+
+## Release 1.0 (previous release)
 
 Release 1.0 is commit `291f124`. Its run, S11, is `make release` (`make
 signoff` with the sign-off tool's release bars) in a clean clone of that
@@ -91,7 +155,23 @@ here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed (run S11 unless named):
+Closed for release 1.1 (commit named):
+
+- The read-and-clear change in the interface manual, the specification, the
+  reference model, the RTL and the bench (`eco/read_clear.patch`): every
+  bench run passes at both levels, with the new checks in the `registers`
+  run; mutants 30 of 30 and 20 of 20 at both levels and coverage above 90%
+  (CI dry run of `3dfbce3`).
+- The build of release 1.1 as an ECO on release 1.0's databases with the
+  frozen sources and flow left as released (`283fa5b`), its own sign-off
+  configurations, and release 1.0's figures kept for the change's report.
+- Spare-cell lists in the hand-off with their read-back, and the SLVT share
+  and scan shift simulation leaving out true spares, each shown failing on its
+  bad cases on scratch databases with spare cells (`3dfbce3`).
+- `make grid-doc` writes its working files only inside its output folder
+  (`3dfbce3`).
+
+Closed for release 1.0 (run S11 unless named):
 
 - Tile: SIGNOFF PASS in both modes with the release bars, with the lane
   selects split at a fanout of 32; DRC and LVS clean. The control mutant
@@ -124,18 +204,24 @@ Closed (run S11 unless named):
 
 Open:
 
-- Hold margins are thin: the top's hold at FF is +2.5 ps and flat hold +2.4
-  ps, both on `src_data[498]` into lane 15's S1. The ECO stage repairs hold to
-  12 ps on estimated wires, and the route of the changed nets takes most of
-  it back.
-- The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor.
-- The tile's `egr_` output delay is 370 ps against the derived budget of
-  about 520 ps (design review row 27); nothing fails meanwhile (flat setup
-  +429.9 ps at SS, hold +46.2 ps at FF on those paths).
-- The top's timing views of S11 have no VDD and VSS pg_pins, since the
-  top's database has no supply terminals. Commit `3dbfc4a` adds them; on
-  S11's top database its three views read back with pg_pins VDD and VSS and
-  unchanged timing, but no whole run has been made of it.
+- Release 1.1 (see its section): no whole run. The change stage did not
+  route clean at the top in trial E3 (265 violations on the spare groups' tie
+  nets), nor at the tile (1,369 violations, most against the supply rails or
+  on the tie nets).
+  `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` have not yet
+  been run past the bench; their `[frozen]` tables list no exception yet,
+  while the tile's patch removes the 16 old clear gates.
+- The read-and-clear change under resets: a fabric reset alone that abandons
+  a counter read already raised clears the counter and returns its count to
+  nobody (specification, "Counter reads"), so exactly-once does not hold
+  there.
+- Hold margins are thin in release 1.0: the top's hold at FF is +2.5 ps and
+  flat hold +2.4 ps, both on `src_data[498]` into lane 15's S1.
+- The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor
+  (release 1.0).
+- The tile's `egr_` output delay is 515.2 ps in release 1.1's constraints
+  (design review row 27); release 1.0's stay at 370 ps. On release 1.0's tile
+  the egress paths have +270.1 ps of setup at SS against 515.2 ps.
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
 
@@ -152,12 +238,17 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run --only lock,design,bench` at both levels. `.ci/run`
-runs `make ci`, which adds the mutants of both levels, the tile's flow
-through placement with its constraint, placement, supply and floorplan checks
-(`tile-ci`), and `signoff run --early` on the placed tile and on the top
-synthesized against the placed tile's views (`top-ci`). It also runs coverage of both levels and the four-state simulation; it
-took about 12 minutes on this machine.
+It runs `signoff run --only lock,design,bench` at both levels on release
+1.0's frozen sources and on release 1.1's patched copy. `.ci/run` runs `make
+ci`, which adds the mutants and coverage of both levels on release 1.1's
+sources, the four-state simulation on them, the tile's flow through placement
+with its constraint, placement, supply and floorplan checks (`tile-ci`), and
+`signoff run --early` on the placed tile and on the top synthesized against
+the placed tile's views (`top-ci`). The CI dry run of commit `3dfbce3` passed
+in 16 minutes on this machine, beside two layout runs; release 1.1's mutants
+were 30 of 30 and 20 of 20 at both levels (the tile's with its extra bench),
+and its coverage 95.1% of lines and 93.3% of branches at the tile, 97.5% and
+96.7% at the top.
 
 ## Build
 
@@ -170,9 +261,11 @@ first build. A stage reruns when the content of its inputs changes.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make top-all` | the top through placement over the routed tile's views, IR estimate and pictures |
 | `make top-bumps-config` | writes the bump feed points derived from the die into the top's sign-off configuration |
-| `make signoff` | both levels from RTL through sign-off, the hand-off and the project's own checks |
+| `make eco-tile`, `make eco-top` | release 1.1: the change on release 1.0's routed database of each level, repair, fill, GDS, views and pictures in `build/eco` |
+| `make eco-tile-signoff`, `make eco-top-signoff` | release 1.1's sign-off of each level |
+| `make signoff` | release 1.0's levels with the frozen flow, release 1.1's ECO and sign-off at both levels, the hand-off and the project's own checks |
 | `make release` | the same run with the sign-off tool's release bars (`signoff run --release`) at both levels |
-| `make handoff` | hand-off views of both levels with the supply-net DEF, per-instance IR, manifest and read-back |
+| `make handoff` | hand-off views of release 1.1 at both levels, with the spare-cell lists, with the supply-net DEF, per-instance IR, manifest and read-back |
 | `make ir-handoff RUN=name` | per-instance static IR of the tile, the top and the die on both rails, with summaries |
 | `make grid-doc RUN=name` | the specification's section on the power grid as built, from the final databases |
 | `make integration-doc RUN=name` | the generated pin and clock tables of the integration notes |
