@@ -158,10 +158,11 @@ here an RTL change needs a reason from a report, a review or a failing test.
 Closed for release 1.1 (commit named):
 
 - The read-and-clear change in the interface manual, the specification, the
-  reference model, the RTL and the bench (`eco/read_clear.patch`): every
-  bench run passes at both levels, with the new checks in the `registers`
-  run; mutants 30 of 30 and 20 of 20 at both levels and coverage above 90%
-  (CI dry run of `3dfbce3`).
+  reference model, the RTL and the bench (`eco/read_clear.patch`), and its
+  review case by case (design review rows 29 to 33). Before the review's
+  tests were added, every bench run passed at both levels, with mutants 30 of
+  30 and 20 of 20 at both levels and coverage above 90% (CI dry run of
+  `3dfbce3`).
 - The build of release 1.1 as an ECO on release 1.0's databases with the
   frozen sources and flow left as released (`283fa5b`), its own sign-off
   configurations, and release 1.0's figures kept for the change's report.
@@ -211,6 +212,14 @@ Open:
   `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` have not yet
   been run past the bench; their `[frozen]` tables list no exception yet,
   while the tile's patch removes the 16 old clear gates.
+- Design review row 30, listed in `signoff/pending`: a counter read cut by a
+  fabric reset right after another access keeps its count, where the
+  interface manual says the read is performed and clears it, because the
+  bridge raises the request only once the previous acknowledge is seen low.
+  The review's test fails on 3 of its 48 cut reads at both levels, and stays
+  in the bench; since every run must pass with no mutant on, release 1.1's
+  mutant checks cannot run until it is mended (in the manual and
+  specification, or in the bridge).
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
