@@ -217,9 +217,9 @@ Open:
   interface manual says the read is performed and clears it, because the
   bridge raises the request only once the previous acknowledge is seen low.
   The review's test fails on 3 of its 48 cut reads at both levels, and stays
-  in the bench; since every run must pass with no mutant on, release 1.1's
-  mutant checks cannot run until it is mended (in the manual and
-  specification, or in the bridge).
+  in the bench. Release 1.1's mutant and coverage checks read only passing
+  runs, so they stand open with it (`signoff/pending`) until it is mended, in
+  the manual and specification or in the bridge.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
@@ -257,7 +257,9 @@ the placed tile's views (`top-ci`). The CI dry run of commit `3dfbce3` passed
 in 16 minutes on this machine, beside two layout runs; release 1.1's mutants
 were 30 of 30 and 20 of 20 at both levels (the tile's with its extra bench),
 and its coverage 95.1% of lines and 93.3% of branches at the tile, 97.5% and
-96.7% at the top.
+96.7% at the top. The review's tests came later, and since the run of design
+review row 30 fails, release 1.1's bench, mutant and coverage checks now end
+open (SIGNOFF PARTIAL with open items) rather than passed.
 
 ## Build
 
