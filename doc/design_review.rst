@@ -23,7 +23,7 @@ Rows 29 to 33 each work one case of the counter reads through a test of its
 own, which the change's patch adds to the testbench of release 1.1 and which
 runs after an existing test in one of its runs. A case that holds is kept as a
 row of severity none. Each of these tests passes on release 1.1's RTL at both
-levels except the one of row 30, which fails and stays in the testbench.
+levels.
 
 The testbench is itself checked by mutants (run M1), and S11's sign-off ran
 them again with the same figures. At the top it catches 30 of 30 mutants and
@@ -416,26 +416,39 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        in each ``hclk`` cycle from the read's address phase (cycle 1) to past
        its answer (cycle 8). The read follows an idle bus, an ordinary access
        with one idle cycle between, or an ordinary access back to back (its
-       address phase in the last cycle of that access's answer). By the
-       interface manual the request is raised at the first edge of the data
+       address phase in the last cycle of that access's answer). The interface
+       manual said that the request is raised at the first edge of the data
        phase, so a read cut in cycle 1 or 2 clears nothing and one cut in
-       cycle 3 or later clears the counter. After an idle bus this holds. Back
-       to back, reads cut in cycle 3 or 4 leave the counter with its count,
-       because the bridge raises a request only once it sees the previous
-       access's acknowledge low, which reaches the fabric side through two
-       synchronizer stages three or four ``hclk`` edges after that access's
-       answer. With one idle cycle the request is often raised one edge late
-       too, though none of the test's cut reads falls there. Nothing is
-       counted twice, but the outcome differs from the manual's.
+       cycle 3 or later clears the counter. Against that text the test failed
+       at both levels on 3 of its 48 cut reads, all back to back, in cycles 3
+       and 4, which kept their count. The manual misdescribed release 1.0's
+       bridge, which raises a request only once it sees the previous
+       request's acknowledge low. That acknowledge falls at the third
+       ``core_clk`` edge after the ``hclk`` edge at which ``ahb_readyout``
+       rose for the previous answer and is seen low through two synchronizer
+       stages, so a new request comes three or four ``hclk`` edges after that
+       edge. Back to back it comes one or two edges after the first edge of
+       the data phase, and after one idle cycle at that edge or one later.
+       Nothing is counted twice.
      - low
-     - Open. Either the interface manual (sections "Fabric reset" and
-       "Counters") and the specification (section "Counter reads") say that
-       the request waits for the previous acknowledge and that a counter read
-       cut before it is raised may or may not clear the counter, or the RTL
-       raises the request at the first edge of the data phase.
-     - ``read_clear_fabric_reset``, in the run ``fabric_reset``. Fails at
-       both levels on 3 of its 48 cut reads, all back to back, in cycles 3
-       and 4.
+     - The bridge stays as released. The interface manual (sections "Fabric
+       reset" and "Counters") and the specification (sections "Register
+       bridge" and "Counter reads") now give the bridge's rule: the request is
+       raised at the later of the first edge of the data phase and the third
+       ``hclk`` edge after the ``core_clk`` edge that drops the previous
+       acknowledge, and a counter read is performed exactly when that edge
+       comes before the first edge that samples ``hresetn`` low.
+     - ``read_clear_fabric_reset``, in the run ``fabric_reset``. The test
+       finds each read's request edge from the clock edges and the slave's
+       answers by that rule and expects the counter cleared exactly when the
+       edge comes before the reset. Two more groups of eight cut in the cycle
+       that the acknowledge decides (cycle 3 after one idle cycle, cycle 4 back
+       to back), after accesses started at eight phases of ``core_clk``.
+       Passes at both levels on all 64 cut reads. Back to back 16 of 24 are
+       performed, 22 requests are raised after the first edge of the data
+       phase, and of these 16 are performed and 4 are not performed only
+       because of the delay. After one idle cycle the figures are 17 of 24,
+       5, 2 and 3.
    * - 31
      - A counter read performed at an edge at which its counter counts. A port
        fed one-word frames back to back counts a cut frame at every edge, so

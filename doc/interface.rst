@@ -534,9 +534,10 @@ reads.
 A counter read answered with ERROR clears nothing, except that a read in
 flight when a core reset comes may have been performed before the reset,
 which clears the counter anyway (section "Core reset"). A read that a fabric
-reset leaves without an answer may have cleared the counter, and the frames
-that it held are then lost (section "Fabric reset"). No other read has a side
-effect.
+reset leaves without an answer has cleared the counter if its request was
+raised before the reset, and the frames that it held are then lost. Section
+"Fabric reset" gives the edge at which the request is raised. No other read
+has a side effect.
 
 Register map
 ------------
@@ -712,14 +713,44 @@ the bridge raises no new request until the acknowledge of the old one is
 low, so the old request's answer can never be taken for a new one. The slave
 never answers the old request.
 
-The bridge raises the request of an accepted transfer at the first ``hclk``
-edge of its data phase, or later if the acknowledge of an abandoned request
-is still high. A read of ``PORT_FORWARDED`` or ``PORT_CUT`` whose request was
-raised before ``hresetn`` fell is performed in ``core_clk`` all the same. It
-clears the counter, and the value that it read is returned to nobody, so the
-frames that the counter held at that edge are lost. A counter read whose
-request was not yet raised when ``hresetn`` fell is never performed and clears
-nothing.
+The bridge raises the request of an accepted transfer at the later of two
+``hclk`` edges:
+
+* the first edge of its data phase, which is the edge after the one that
+  samples its address phase;
+* the third ``hclk`` edge after the ``core_clk`` edge at which the core side
+  drops the acknowledge of the previous request.
+
+After an access answered OKAY, the previous request falls at the ``hclk`` edge
+at which ``ahb_readyout`` rises to end that answer. The core side sees it low
+through a two-stage synchronizer and drops the acknowledge at the third
+``core_clk`` edge after that ``hclk`` edge. The fabric side sees the
+acknowledge low through a two-stage synchronizer, so the new request can be
+raised from the third ``hclk`` edge after that ``core_clk`` edge on. At the
+specified periods (2.5 ns and 0.941 ns) this is the third ``hclk`` edge after
+the one at which ``ahb_readyout`` rises when the first ``core_clk`` edge after
+that edge comes less than 618 ps later (one ``hclk`` period less two
+``core_clk`` periods), and the fourth otherwise. A
+transfer whose address phase is in the last cycle of the previous answer
+therefore has its request raised one or two edges after the first edge of its
+data phase, and one with a single idle cycle between gets it at that edge or
+one edge later. After two or more idle cycles the request is raised at the
+first edge of the data phase. After a request that a fabric reset abandoned,
+the same count starts at the ``hclk`` edge at which the fabric side sees that
+request's acknowledge, which no port shows.
+
+An edge counts here only if it comes after the change that it samples, and in
+a simulation with ideal clocks an edge at the same instant as the change does
+not see it. In silicon a change inside a synchronizer's setup and hold window
+may be taken at that edge or at the next one.
+
+A read of ``PORT_FORWARDED`` or ``PORT_CUT`` whose request is raised before the
+first ``hclk`` edge that samples ``hresetn`` low is performed in ``core_clk``
+all the same. It clears the counter, and the value that it read is returned to
+nobody, so the frames that the counter held at that edge are lost. A counter
+read whose request is not raised before that edge is never performed and
+clears nothing, because the bridge raises no request at an edge that samples
+``hresetn`` low and the reset returns the slave to idle.
 
 Scan
 ----

@@ -315,8 +315,8 @@ These rules keep the bridge correct when one side is reset alone:
   whole or not at all.
 * A launched flag, which ``hresetn`` clears, ties each answer to its own
   request, so the slave never answers a request launched before a fabric
-  reset. A new request is raised only after the previous acknowledge is seen
-  low, so a late acknowledge never completes a later access.
+  reset. A new request is raised only while ``u_ack_sync`` shows the previous
+  acknowledge low, so a late acknowledge never completes a later access.
 * The fabric side counts the core domain as in reset while its own
   synchronized copy of ``core_rst_n`` is low or the core side's armed flag,
   returned through a synchronizer as the ready flag, is low. It then answers
@@ -364,7 +364,16 @@ which the tile performs it, which is also the edge at which its read data is
 taken. The read travels as follows:
 
 1. The slave accepts the transfer, and the bridge raises its request at the
-   first ``hclk`` edge of the data phase.
+   first ``hclk`` edge of the data phase, or later while the previous
+   acknowledge is still seen high. The previous request falls at the ``hclk``
+   edge at which ``u_ack_sync`` first shows its acknowledge, which for an
+   answered request is the edge at which the slave raises ``ahb_readyout``.
+   ``u_req_sync`` shows the request low after the second ``core_clk`` edge
+   after that edge, and the core side lowers the acknowledge at the third.
+   ``u_ack_sync`` shows it low after the second ``hclk`` edge after that, so
+   the new request is raised at the third ``hclk`` edge after the acknowledge
+   falls at the earliest. *Interface of ambergris-mdf* (section "Fabric
+   reset") gives the resulting edge from the ports.
 2. The core side sees the request through its synchronizer and starts the
    access, and the hub drives the tile register bus for one cycle.
 3. The tile samples the request at edge ``e`` and performs it at ``e + 1``. A
@@ -397,9 +406,14 @@ value to the core side, which keeps it and raises the acknowledge. The
 launched flag has been cleared, so the slave never answers, and the kept value
 is overwritten by the next access. The frames that the counter held at that
 edge are lost, and later reads again return each frame once from that edge
-on. A read whose request was not yet raised, because ``hresetn`` was low at
-the first edge of its data phase or an abandoned request was still in its
-handshake, is dropped with the slave's state and clears nothing.
+on. A read whose request is not raised before the first ``hclk`` edge that
+samples ``hresetn`` low is dropped with the slave's state and clears nothing.
+That is the case when that edge is the first edge of the data phase or an
+earlier one, and also when it is no later than the third ``hclk`` edge after
+the previous acknowledge falls. A read whose address phase is in the last
+cycle of the previous answer meets the second case up to two edges after the
+first edge of its data phase, and one after a single idle cycle up to one edge
+after it.
 
 Tile floorplan
 --------------

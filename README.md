@@ -171,6 +171,15 @@ Closed for release 1.1 (commit named):
   bad cases on scratch databases with spare cells (`3dfbce3`).
 - `make grid-doc` writes its working files only inside its output folder
   (`3dfbce3`).
+- Design review row 30: the interface manual misdescribed release 1.0's
+  register bridge, which raises a request only once the previous request's
+  acknowledge is seen low. The manual ("Fabric reset", "Counters") and the
+  specification ("Register bridge", "Counter reads") now give the edge at
+  which the request is raised, and the review's fabric-reset test predicts
+  each of its 64 cut reads from that rule. Every bench run of release 1.1
+  passes at both levels, with mutants 30 of 30 and 20 of 20 at both levels
+  and coverage 95.1% / 93.3% (tile) and 97.5% / 96.7% (top), lines /
+  branches, in a working clone of this change; `signoff/pending` is empty.
 
 Closed for release 1.0 (run S11 unless named):
 
@@ -212,14 +221,6 @@ Open:
   `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` have not yet
   been run past the bench; their `[frozen]` tables list no exception yet,
   while the tile's patch removes the 16 old clear gates.
-- Design review row 30, listed in `signoff/pending`: a counter read cut by a
-  fabric reset right after another access keeps its count, where the
-  interface manual says the read is performed and clears it, because the
-  bridge raises the request only once the previous acknowledge is seen low.
-  The review's test fails on 3 of its 48 cut reads at both levels, and stays
-  in the bench. Release 1.1's mutant and coverage checks read only passing
-  runs, so they stand open with it (`signoff/pending`) until it is mended, in
-  the manual and specification or in the bridge.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
@@ -257,9 +258,8 @@ the placed tile's views (`top-ci`). The CI dry run of commit `3dfbce3` passed
 in 16 minutes on this machine, beside two layout runs; release 1.1's mutants
 were 30 of 30 and 20 of 20 at both levels (the tile's with its extra bench),
 and its coverage 95.1% of lines and 93.3% of branches at the tile, 97.5% and
-96.7% at the top. The review's tests came later, and since the run of design
-review row 30 fails, release 1.1's bench, mutant and coverage checks now end
-open (SIGNOFF PARTIAL with open items) rather than passed.
+96.7% at the top. The review's tests came later; with design review row 30
+mended in the manual, every run passes again (see "Closed and open").
 
 ## Build
 
