@@ -415,11 +415,12 @@ Spare cells
 
 Both levels hold spare cells for later metal-only changes. They stand in
 groups on a regular grid, over the whole core of ``mdf_tile`` and over the
-strip of ``mdf_top`` between the two rows of tiles. Each group has one tie
-cell and one cell of each kind below, all LVT. The number of groups is set so
-that they take about 1% of the level's cell area before the change, and each
-group starts at the centre of its grid cell and is legalized into the nearest
-free sites.
+strip of ``mdf_top`` between the two rows of tiles. Each group has one cell
+of each kind below, all LVT, and each cell has a tie cell of its own. The
+number of groups is set so that they take about 1% of the level's cell area
+before the change, tie cells included. The cells of a group start on a 3 by 3
+grid 3 um and four rows apart around the centre of the group's grid cell, and
+are legalized into the nearest free sites with one free site on each side.
 
 .. list-table::
    :header-rows: 1
@@ -427,9 +428,10 @@ free sites.
    * - instance
      - cell
      - use
-   * - ``spare_<column>_<row>_tie``
+   * - ``spare_<column>_<row>_<kind>_tie``
      - ``TIELOx1_ASAP7_75t_L``
-     - holds every input of the group low
+     - holds every input of the spare cell ``spare_<column>_<row>_<kind>``
+       low, on the net ``spare_<column>_<row>_<kind>_low``
    * - ``spare_<column>_<row>_INVx1``, ``_BUFx2``, ``_NAND2x1``, ``_NOR2x1``,
        ``_AOI21x1``, ``_OAI21x1``, ``_XOR2x1``
      - the cell of that name, ``_ASAP7_75t_L``
@@ -443,8 +445,8 @@ free sites.
      - a flip-flop, the scan cell of the chains
 
 Columns count from the west and rows from the south. Every input of a spare
-cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is on its
-group's tie net, and every output is open. The cells are marked do-not-touch,
+cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is on the
+net of its own tie cell, and every output is open. The cells are marked do-not-touch,
 so the repair after the change leaves them as they are. They serve no
 function and stand outside the scan chains, so the chain figures under "Test"
 do not count the spare flip-flops. The scan shift simulation and the SLVT

@@ -9,9 +9,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(CHANGE_SETTINGS)
 
-# The routed database keeps every wire. Its nets get guides from one global route, and the
-# route is then opened for incremental change, so that only the nets that the change touches
-# are routed again.
 set cells_before [cell_snapshot]
 set nets_before [net_snapshot]
 set patch_cells {}
@@ -20,9 +17,6 @@ if {$change_patch ne ""} {
   source $change_patch
   change_remove
 }
-pin_access
-global_route -congestion_report_file $reports/change_congestion.rpt
-global_route -start_incremental
 
 proc new_cell {master name} {
   set block [ord::get_db_block]
@@ -92,6 +86,7 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
 }
+set targets {}
 foreach pass {1 2 3} {
   foreach inst $patch_cells {
     set centre [pin_centre $inst $placed]
@@ -101,19 +96,26 @@ foreach pass {1 2 3} {
     $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
+    dict set targets [$inst getName] $centre
   }
+}
+foreach inst $patch_cells {
+  $inst setPlacementStatus NONE
 }
 
 # spare cells
-# Groups of spare cells stand on a regular grid over the spare region. Each group has one
-# cell of every kind, with every input on the group's own tie cell and every output open.
+# Groups of spare cells stand on a regular grid over the spare region. Each group has one cell
+# of every kind, each with every input on a tie cell of its own and every output open. The
+# cells of a group start apart on a small grid of their own, so that their pins and tie nets
+# do not crowd one spot.
 lassign $spare_region region_x0 region_y0 region_x1 region_y1
 set region_width [expr {$region_x1 - $region_x0}]
 set region_height [expr {$region_y1 - $region_y0}]
+set tie_master [[ord::get_db] findMaster $spare_tie]
 set group_area 0.0
-foreach master [concat $spare_tie $spare_kinds] {
+foreach master $spare_kinds {
   set cell [[ord::get_db] findMaster $master]
-  set group_area [expr {$group_area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+  set group_area [expr {$group_area + ([$cell getWidth] + [$tie_master getWidth]) * [$cell getHeight] / double($dbu * $dbu)}]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -129,20 +131,19 @@ set pitch_x [expr {$region_width / $columns}]
 set pitch_y [expr {$region_height / $rows}]
 set reach [expr {hypot($pitch_x / 2.0, $pitch_y / 2.0)}]
 
+set kinds_across [expr {int(ceil(sqrt([llength $spare_kinds])))}]
 set spare_cells {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {int(($region_x0 + ($column + 0.5) * $pitch_x) * $dbu)}]
-    set y [expr {int(($region_y0 + ($row + 0.5) * $pitch_y) * $dbu)}]
-    set tie [new_cell $spare_tie spare_${column}_${row}_tie]
-    set tie_net [new_net spare_${column}_${row}_low]
-    connect $tie $spare_tie_pin $tie_net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend spare_cells $tie
+    set centre_x [expr {$region_x0 + ($column + 0.5) * $pitch_x}]
+    set centre_y [expr {$region_y0 + ($row + 0.5) * $pitch_y}]
+    set index 0
     foreach master $spare_kinds {
       set kind [lindex [split $master _] 0]
       set inst [new_cell $master spare_${column}_${row}_$kind]
+      set tie [new_cell $spare_tie spare_${column}_${row}_${kind}_tie]
+      set tie_net [new_net spare_${column}_${row}_${kind}_low]
+      connect $tie $spare_tie_pin $tie_net
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -152,17 +153,60 @@ for {set row 0} {$row < $rows} {incr row} {
           $iterm connect $tie_net
         }
       }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      lappend spare_cells $inst
+      set offset_x [expr {($index % $kinds_across - ($kinds_across - 1) / 2.0) * $spare_spread_x}]
+      set offset_y [expr {($index / $kinds_across - ($kinds_across - 1) / 2.0) * $spare_spread_y}]
+      set x [expr {int(($centre_x + $offset_x) * $dbu)}]
+      set y [expr {int(($centre_y + $offset_y) * $dbu)}]
+      dict set targets [$inst getName] [list $x $y]
+      lappend spare_cells $inst $tie
+      incr index
     }
   }
 }
 
-# legalization
-# Every cell of the released layout is locked, so only the new cells find legal sites, in the
-# free space nearest their start.
+# placement
+# Each new cell takes free sites near its start where the held wires leave its pins reachable,
+# and each tie cell the sites nearest its spare cell.
 set new_cells [concat $patch_cells $spare_cells]
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set changed_names {}
+dict for {name pins} [net_snapshot] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed_names $name 1
+  }
+}
+site_map $changed_names $new_names
+set covered_cells 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {[string match *_tie $name]} {
+    set spare [$block findInst [string range $name 0 end-4]]
+    lassign [$spare getLocation] x y
+    set target [list [expr {$x + [[$spare getMaster] getWidth]}] $y]
+  } else {
+    set target [dict get $targets $name]
+  }
+  # a cell that finds no clear sites searches twice as far once
+  set best [find_sites $inst {*}$target $new_cell_reach_sites $new_cell_reach_rows]
+  if {[lindex $best 3] > 0} {
+    set wider [find_sites $inst {*}$target [expr {2 * $new_cell_reach_sites}] [expr {2 * $new_cell_reach_rows}]]
+    if {[lindex $wider 3] < [lindex $best 3]} {
+      set best $wider
+    }
+  }
+  if {[take_sites $inst $best] > 0} {
+    incr covered_cells
+  }
+}
+puts "change: [llength $new_cells] new cells placed, $covered_cells of them under held wires"
+set placed_new [cell_snapshot]
+
+# legalization
+# Every cell of the released layout is locked, and the new cells stand on legal sites already,
+# so the legalizer is only a check that may move a new cell.
 # a site of room on each side of a new cell keeps the pin access of its released neighbours
 foreach inst $new_cells {
   dpl::set_padding_inst $inst 1 1
@@ -180,6 +224,13 @@ foreach inst $locked {
 }
 check_placement
 global_connect
+set shifted 0
+dict for {name cell} [cell_snapshot] {
+  if {[dict exists $placed_new $name] && [dict exists $new_names $name] && [dict get $placed_new $name] ne $cell} {
+    incr shifted
+  }
+}
+puts "change: the legalizer moved $shifted new cells"
 
 # the released cells keep their masters and places
 set moved {}
@@ -201,56 +252,61 @@ dict for {name pins} $nets_after {
     lappend changed $name
   }
 }
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Only the changed nets lose their wires and are routed. Every other routed net is held as it
+# is.
+proc route_changed {changed label} {
+  global reports
+  set block [ord::get_db_block]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set held [hold_routes $changed]
+  puts "change: [llength $changed] nets to route, [llength $held] held"
+  global_route -congestion_report_file $reports/change_congestion_$label.rpt
+  # the global route gives guides to the held nets too, which the detailed router would read
+  foreach entry $held {
+    [lindex $entry 0] clearGuides
+  }
+  set failed [catch {detailed_route -output_drc $reports/change_drc.rpt -verbose 1} message]
+  release_routes $held
+  if {$failed} {
+    puts $::errorInfo
+    error "change: detailed route ($label) failed: $message"
   }
 }
-global_route -end_incremental -congestion_report_file $reports/change_congestion_incremental.rpt
+route_changed $changed change
 
-# The detailed router can stop on a released pin of an untouched net that has lost its access
-# point (DRT-1231, on scan pins of flip-flops). The pin's net then loses its wires as well, and
-# the route is run again.
-set log_file $build/logs/change.log
-set access_nets {}
-for {set round 0} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $reports/change_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set pins {}
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-      lappend pins $pin
-    }
-    close $log
-  }
-  set found 0
-  foreach pin [lsort -unique $pins] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    puts "change: $pin has no access point, so the wires of [$net getName] are removed"
-    lappend access_nets [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    incr found
-  }
-  if {$found == 0 || $round >= 5} {
-    error $message
-  }
-}
-
+# Antenna repair places diodes, so the released cells are locked around it as well, and the
+# nets that it changes are routed as above.
 set antenna_rounds 0
+set antenna_nets {}
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $reports/change_drc.rpt -verbose 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets_before_repair [net_snapshot]
+  if {[catch {repair_antennas} message]} {
+    puts $::errorInfo
+    error "change: antenna repair failed: $message"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set repaired {}
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $nets_before_repair $name] || [dict get $nets_before_repair $name] ne $pins} {
+      lappend repaired $name
+    }
+  }
+  route_changed $repaired antenna_$antenna_rounds
+  lappend antenna_nets {*}$repaired
   incr antenna_rounds
 }
 set antennas [check_antennas -report_file $reports/change_antennas.rpt]
@@ -258,6 +314,15 @@ global_connect
 # the repair must leave the spare cells as they are
 foreach inst $spare_cells {
   $inst setDoNotTouch 1
+}
+set cells_after [cell_snapshot]
+dict for {name cell} $cells_before {
+  if {[dict exists $cells_after $name] && [dict get $cells_after $name] ne $cell} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "change: [llength $moved] released cells moved in antenna repair: [lrange $moved 0 9]"
 }
 set unrouted [unrouted_nets]
 if {[llength $unrouted] > 0 || ![design_is_routed]} {
@@ -300,6 +365,33 @@ foreach inst [$block getInsts] {
     set final_area [expr {$final_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
+# the farthest point of the spare region from the nearest spare cell of each kind, on a 1 um grid
+set kind_reach {}
+foreach master $spare_kinds {
+  set kind [lindex [split $master _] 0]
+  set centres {}
+  foreach inst $spare_cells {
+    if {[string match *_$kind [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  set worst 0.0
+  for {set x $region_x0} {$x <= $region_x1} {set x [expr {$x + 1.0}]} {
+    for {set y $region_y0} {$y <= $region_y1} {set y [expr {$y + 1.0}]} {
+      set nearest {}
+      foreach {cx cy} $centres {
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  lappend kind_reach [format "%s %.1f" $kind $worst]
+}
+
 set report [open $reports/change.rpt w]
 puts $report [format "patch cells added %d, removed %d" [llength $patch_cells] [llength $removed_cells]]
 foreach name $removed_cells {
@@ -309,14 +401,13 @@ puts $report [format "spare groups %d (%d columns, %d rows, pitch %.1f x %.1f um
   [expr {$rows * $columns}] $columns $rows $pitch_x $pitch_y $reach]
 puts $report [format "spare cells %d, %.1f um2, %.2f%% of the released cell area %.1f um2" \
   [llength $spare_cells] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+puts $report "every point of the spare region within this distance (um) of each kind: [join $kind_reach {, }]"
+puts $report [format "new cells placed under held wires %d, moved by the legalizer %d" $covered_cells $shifted]
 puts $report [format "utilization of the core %.1f%% before, %.1f%% after" \
   [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $final_area / $core_area}]]
 puts $report [format "released cells moved %d" [llength $moved]]
-puts $report [format "nets routed again %d (%d of them for a lost access point), antenna repair rounds %d" \
-  [expr {[llength $changed] + [llength $access_nets]}] [llength $access_nets] $antenna_rounds]
-foreach name $access_nets {
-  puts $report "  routed again for a lost access point: $name"
-}
+puts $report [format "nets routed again %d, every other net held; antenna repair rounds %d, their nets %d" \
+  [llength [lsort -unique [concat $changed $antenna_nets]]] $antenna_rounds [llength [lsort -unique $antenna_nets]]]
 puts $report [format "route drc violations %d, antenna violations %d" $drc $antennas]
 close $report
 puts [exec cat $reports/change.rpt]

@@ -377,15 +377,15 @@ switch $step {
       }
     }
 
-    set groups 0
+    set group_names {}
     dict for {name cell} $cells {
-      if {[string match TIELO* [lindex $cell 0]]} {
-        incr groups
-      }
+      regexp {^spare_(\d+_\d+)_} $name -> group
+      dict set group_names $group 1
     }
+    set groups [dict size $group_names]
     verdict [expr {[llength $problems] == 0}] [expr {[llength $problems] ? "[file tail $list_file]: [brief $problems]" : \
       "[file tail $list_file]: [dict size $cells] spare cells in $groups groups as in [file tail $database],\
-      every input on its group's tie net and every output open"}]
+      every input on its own tie cell's net and every output open"}]
   }
 
   default {

@@ -86,3 +86,6 @@ to_ns = "virus_end_ns"
 [frozen]
 start = "build/eco/mdf_tile/released.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# the 17 gates of the old clears, which cleared the counters on writes only
+except = ["u_tile_regs/_3077_", "u_tile_regs/_3078_", "u_tile_regs/_3089_", "u_tile_regs/_3090_", "u_tile_regs/_2968_", "u_tile_regs/_2983_", "u_tile_regs/_3006_", "u_tile_regs/_3010_", "u_tile_regs/_3024_", "u_tile_regs/_3025_", "u_tile_regs/_3047_", "u_tile_regs/_3048_", "u_tile_regs/_3062_", "u_tile_regs/_3063_", "u_tile_regs/_2982_", "u_tile_regs/_3072_", "u_tile_regs/_3073_"]
+reason = "the read-and-clear change removes the gates that cleared the counters on writes only; new gates clear them on every access"

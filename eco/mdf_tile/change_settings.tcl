@@ -9,6 +9,13 @@ set spare_kinds {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_pin L
 set spare_share 1.0
+# start offsets of a group's cells, about ten sites and four rows apart
+set spare_spread_x 3.0
+set spare_spread_y 1.08
 set core [$block getCoreArea]
 set spare_region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+
+# a new cell's search for free sites, about 5 um either way
+set new_cell_reach_sites 100
+set new_cell_reach_rows 20
