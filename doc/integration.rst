@@ -419,8 +419,11 @@ strip of ``mdf_top`` between the two rows of tiles. Each group has one cell
 of each kind below, all LVT, and each cell has a tie cell of its own. The
 number of groups is set so that they take about 1% of the level's cell area
 before the change, tie cells included. The cells of a group start on a 3 by 3
-grid 3 um and four rows apart around the centre of the group's grid cell, and
-are legalized into the nearest free sites with one free site on each side.
+grid 3 um and four rows apart around the centre of the group's grid cell. Each
+cell then takes free sites, with one free site on each side, near its start
+where the fewest wires of the released route run over it on M2 and M3, so
+that its pins can be reached without moving those wires. Each tie cell stands
+beside its spare cell.
 
 .. list-table::
    :header-rows: 1
@@ -473,9 +476,12 @@ alone. The ECO's change stage (``eco/change.tcl``) is the model:
 2. Move its inputs from the tie net to the nets of the fix. An input that the
    fix does not use stays on the tie net, at 0.
 3. Connect its output to the loads of the fix.
-4. Destroy the wires of every net that the change touches, give them guides
-   from an incremental global route and route them in detailed route. Every
-   other wire stays as it is.
+4. Destroy the wires of every net that the change touches and route only
+   those nets. Every other net is held while the router runs: its wire is
+   detached and its shapes stand as special wiring, which the router leaves
+   as it is. The router does not hold every spacing rule against such wiring,
+   so the whole block is checked afterwards, and a held net beside a new
+   violation is routed again with the changed nets.
 5. Sign the result off with a configuration whose ``[frozen]`` table starts
    from the database with the spare cells and keeps ``base_layers``, which
    fails on any cell added, removed, resized or moved.

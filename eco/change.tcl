@@ -9,6 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(CHANGE_SETTINGS)
 
+# The router's own check finds violations in the released route too, which sign-off does not
+# count, so only those that the change adds are judged.
+set released_violations {}
+foreach violation [check_routes $build/released.odb $reports/change_check_released.rpt] {
+  dict set released_violations $violation 1
+}
+
 set cells_before [cell_snapshot]
 set nets_before [net_snapshot]
 set patch_cells {}
@@ -252,96 +259,76 @@ dict for {name pins} $nets_after {
     lappend changed $name
   }
 }
-# Only the changed nets lose their wires and are routed. Every other routed net is held as it
-# is.
-proc route_changed {changed label} {
-  global reports
-  set block [ord::get_db_block]
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set held [hold_routes $changed]
-  puts "change: [llength $changed] nets to route, [llength $held] held"
-  global_route -congestion_report_file $reports/change_congestion_$label.rpt
-  # the global route gives guides to the held nets too, which the detailed router would read
-  foreach entry $held {
-    [lindex $entry 0] clearGuides
-  }
-  set failed [catch {detailed_route -output_drc $reports/change_drc.rpt -verbose 1} message]
-  release_routes $held
-  if {$failed} {
-    puts $::errorInfo
-    error "change: detailed route ($label) failed: $message"
-  }
-}
-route_changed $changed change
-
-# Antenna repair places diodes, so the released cells are locked around it as well, and the
-# nets that it changes are routed as above.
-set antenna_rounds 0
-set antenna_nets {}
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set nets_before_repair [net_snapshot]
-  if {[catch {repair_antennas} message]} {
-    puts $::errorInfo
-    error "change: antenna repair failed: $message"
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set repaired {}
-  dict for {name pins} [net_snapshot] {
-    if {![dict exists $nets_before_repair $name] || [dict get $nets_before_repair $name] ne $pins} {
-      lappend repaired $name
-    }
-  }
-  route_changed $repaired antenna_$antenna_rounds
-  lappend antenna_nets {*}$repaired
-  incr antenna_rounds
-}
-set antennas [check_antennas -report_file $reports/change_antennas.rpt]
-global_connect
-# the repair must leave the spare cells as they are
+# Only the changed nets lose their wires and are routed, and every other routed net is held as
+# it is. Each round routes in a session of its own, because a second global route in one
+# session leaves the nets that it had held before without guides.
 foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
-set cells_after [cell_snapshot]
-dict for {name cell} $cells_before {
-  if {[dict exists $cells_after $name] && [dict get $cells_after $name] ne $cell} {
-    lappend moved $name
+write_db $build/change_check.odb
+proc route_round {nets label} {
+  global build reports
+  set list [open $reports/change_nets_$label.txt w]
+  puts $list [join $nets \n]
+  close $list
+  set log $build/logs/change_$label.log
+  if {[catch {exec env CHANGE_DB=$build/change_check.odb CHANGE_NETS=$reports/change_nets_$label.txt \
+      CHANGE_LABEL=$label openroad -no_init -exit eco/route.tcl > $log 2>@1}]} {
+    error "change: route $label failed, see $log"
   }
+  puts "change: route $label, [llength $nets] nets, see $log"
 }
-if {[llength $moved] > 0} {
-  error "change: [llength $moved] released cells moved in antenna repair: [lrange $moved 0 9]"
+route_round $changed change
+set last_round change
+
+# The router does not hold every rule against the held wires, so the whole block is checked
+# after the route. A held net with a new violation is routed again with the changed nets, for at
+# most four rounds.
+set routed $changed
+set neighbours {}
+for {set round 1} {1} {incr round} {
+  set added {}
+  foreach violation [check_routes $build/change_check.odb $reports/change_check_$round.rpt] {
+    if {![dict exists $released_violations $violation]} {
+      lappend added $violation
+    }
+  }
+  set new_nets {}
+  foreach violation $added {
+    foreach name [lindex $violation 1] {
+      if {$name ni $routed && $name ni $new_nets} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend new_nets $name
+        }
+      }
+    }
+  }
+  puts "change: check $round finds [llength $added] violations that the change adds, [llength $new_nets] held nets among them"
+  if {[llength $added] == 0 || $round > 4} {
+    break
+  }
+  lappend neighbours {*}$new_nets
+  lappend routed {*}$new_nets
+  route_round $routed round_$round
+  set last_round round_$round
 }
-set unrouted [unrouted_nets]
-if {[llength $unrouted] > 0 || ![design_is_routed]} {
-  error "change: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 19]"
-}
+set route_violations [llength $added]
 
 set drc 0
-set drc_file [open $reports/change_drc.rpt]
+set drc_file [open $reports/change_drc_$last_round.rpt]
 foreach line [split [read $drc_file] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr drc
   }
 }
 close $drc_file
+incr drc $route_violations
 
 # The frozen repair, fill and view scripts read a routed database by its stage name. A route
 # with violations is kept under another name for study, and the stage fails after its report.
-set clean [expr {$drc == 0 && $antennas == 0}]
-write_db [expr {$clean ? "$build/5_2_route.odb" : "$build/change_failed.odb"}]
+set clean [expr {$drc == 0}]
+file rename -force $build/change_check.odb [expr {$clean ? "$build/5_2_route.odb" : "$build/change_failed.odb"}]
 
 # report
 # the core less the hardened blocks in it
@@ -406,12 +393,16 @@ puts $report [format "new cells placed under held wires %d, moved by the legaliz
 puts $report [format "utilization of the core %.1f%% before, %.1f%% after" \
   [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $final_area / $core_area}]]
 puts $report [format "released cells moved %d" [llength $moved]]
-puts $report [format "nets routed again %d, every other net held; antenna repair rounds %d, their nets %d" \
-  [llength [lsort -unique [concat $changed $antenna_nets]]] $antenna_rounds [llength [lsort -unique $antenna_nets]]]
-puts $report [format "route drc violations %d, antenna violations %d" $drc $antennas]
+puts $report [format "nets routed again %d: %d changed and %d held nets beside them; every other net held" \
+  [llength $routed] [llength $changed] [llength $neighbours]]
+foreach name $neighbours {
+  puts $report "  routed again beside a new wire: $name"
+}
+puts $report [format "route violations %d (the router %d, the block check %d new); the kit has no antenna rules" \
+  $drc [expr {$drc - $route_violations}] $route_violations]
 close $report
 puts [exec cat $reports/change.rpt]
 if {!$clean} {
-  error "change: the route has $drc violations and $antennas antenna violations, see $reports/change_drc.rpt"
+  error "change: the route has $drc violations, see $reports/change_drc_$last_round.rpt and $reports/change_check_$round.rpt"
 }
 

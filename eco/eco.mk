@@ -51,7 +51,7 @@ $(ECO_TILE)/released.odb: $(ECO_TILE)/stamps/released
 
 # the read-and-clear patch and the spare cells, placed in free space and routed incrementally
 ECO_TILE_ENV = TILE_BUILD=$(ECO_TILE) ECO_SETTINGS=eco/mdf_tile/eco_settings.tcl
-ECO_TILE_CHANGE = eco/change.tcl eco/procs.tcl eco/mdf_tile/change_settings.tcl eco/mdf_tile/read_clear.tcl \
+ECO_TILE_CHANGE = eco/change.tcl eco/route.tcl eco/procs.tcl eco/mdf_tile/change_settings.tcl eco/mdf_tile/read_clear.tcl \
   eco/mdf_tile/eco_settings.tcl $(TILE_FLOW)/eco_settings.tcl $(TILE_FLOW)/settings.tcl $(TILE_KIT)
 
 $(ECO_TILE)/stamps/change: $(ECO_TILE)/released.odb FORCE
@@ -151,7 +151,7 @@ $(ECO_TOP)/released.odb: $(ECO_TOP)/stamps/released
 ECO_TOP_ENV = TOP_BUILD=$(ECO_TOP) TILE_VIEWS=$(ECO_TILE_VIEWS) TOP_THREADS=$(TOP_THREADS) \
   ECO_SETTINGS=$(TOP_FLOW)/eco_settings.tcl
 ECO_TOP_VIEWS = $(ECO_TILE_VIEWS)/mdf_tile.lef $(ECO_TILE_VIEWS)/mdf_tile_slow.lib $(ECO_TILE_VIEWS)/mdf_tile_fast.lib
-ECO_TOP_CHANGE = eco/change.tcl eco/procs.tcl eco/mdf_top/change_settings.tcl $(TOP_FLOW)/eco_settings.tcl \
+ECO_TOP_CHANGE = eco/change.tcl eco/route.tcl eco/procs.tcl eco/mdf_top/change_settings.tcl $(TOP_FLOW)/eco_settings.tcl \
   $(TOP_SCRIPTS)
 
 $(ECO_TOP)/stamps/change: $(ECO_TOP)/released.odb FORCE

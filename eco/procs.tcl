@@ -335,3 +335,63 @@ proc take_sites {inst best} {
   $inst setPlacementStatus PLACED
   return $covered
 }
+
+# The router's own check of a whole database, as {type nets box} for each violation, nets named
+# as in the database. It runs in a session of its own, because the check leaves the router's
+# state behind and a later route in the same session then starts from it.
+proc check_routes {database file} {
+  set commands [list "source $::env(ECO_SETTINGS)" "read_db $database" set_eco_layers \
+    {set die [[ord::get_db_block] getDieArea]} \
+    "::drt::check_drc_cmd $file \[\$die xMin\] \[\$die yMin\] \[\$die xMax\] \[\$die yMax\] {}"]
+  set log [file rootname $file].log
+  file delete $file
+  exec openroad -no_init -exit << [join $commands \n] > $log 2>@1
+  if {![file exists $file]} {
+    error "check_routes: no report from $database, see $log"
+  }
+  set violations {}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set type [string trim [string range $line 15 end]]
+      set nets {}
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [split $line] 1 end] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      set nets [lsort $nets]
+    } elseif {[string match "bbox*" $line]} {
+      lappend violations [list $type $nets $line]
+    }
+  }
+  close $report
+  return $violations
+}
+
+# Only the changed nets lose their wires and are routed. Every other routed net is held as it
+# is.
+proc route_changed {changed label reports} {
+  set block [ord::get_db_block]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set held [hold_routes $changed]
+  puts "route: [llength $changed] nets to route, [llength $held] held"
+  global_route -congestion_report_file $reports/change_congestion_$label.rpt
+  # the global route gives guides to the held nets too, which the detailed router would read
+  foreach entry $held {
+    [lindex $entry 0] clearGuides
+  }
+  set failed [catch {detailed_route -output_drc $reports/change_drc_$label.rpt -verbose 1} message]
+  release_routes $held
+  if {$failed} {
+    puts $::errorInfo
+    error "route: detailed route ($label) failed: $message"
+  }
+}

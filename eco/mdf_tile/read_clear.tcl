@@ -24,7 +24,7 @@ proc register_output {name} {
 
 proc patch_gate {master name inputs output} {
   global patch_cells
-  set inst [new_cell $master u_tile_regs/read_clear_$name]
+  set inst [new_cell $master u_tile_regs/read_clear_gate_$name]
   foreach pin {A B C} net $inputs {
     if {$net ne ""} {
       connect $inst $pin $net
