@@ -356,3 +356,25 @@ holds the figures of the last recorded sign-off run.
      - 23 spare groups, 230 cells, 24 nets routed again
      - ``70c8318``
      - ``e3_eco_trial.rst``
+   * - E4
+     - top
+     - release 1.1's change stage with held wiring and a whole-block check: routed clean
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 18 spare groups, 324 cells (1.04%), 166 nets routed again, no released cell moved
+     - ``70c8318``
+     - ``e4_eco_route.rst``
+   * - E4
+     - tile
+     - release 1.1's change stage: 165, then 170 new violations after the whole-block check, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 170
+     - 32 spare groups, 576 cells (1.13%), 33 patch cells, no released cell moved
+     - ``70c8318`` with ``eco/read_clear.patch``
+     - ``e4_eco_route.rst``

@@ -48,10 +48,14 @@ clean clone). The change lives in `eco/`:
   the copy.
 - `eco/change.tcl` reads release 1.0's routed and repaired database of each
   level, removes the tile's old counter clears with the gates that drove only
-  them, builds the new clears from the request registers, adds the spare
-  cells, legalizes the new cells with every released cell locked, and routes
-  only the nets that it touches. The frozen repair, fill, GDS and view
-  scripts then run on `build/eco`.
+  them, builds the new clears from the request registers, and adds the spare
+  cells, each with a tie cell of its own. New cells take free sites where the
+  released wires leave their pins reachable, with every released cell left
+  in place. Only the nets that the change touches are routed, in sessions of
+  their own (`eco/route.tcl`), while every other net is held as special
+  wiring. The router's own check of the whole block then judges the new
+  wires, and a held net beside a new violation is routed again. The frozen
+  repair, fill, GDS and view scripts then run on `build/eco`.
 - `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` sign release
   1.1 off with the same limits, a `[frozen]` table against release 1.0's
   database, and the tile's new egress budget. The equivalence check judges
@@ -62,26 +66,27 @@ the frozen flow, then the ECO of both levels, their sign-off, the hand-off
 and the project's own checks on release 1.1's databases.
 
 Status: release 1.1 is not made, and nothing of it is signed off. No whole
-run of it has been made. Trial E3 (record in runs/e3_eco_trial.rst) ran the
-change stage at both levels on release 1.0's databases in a working build:
+run of it has been made. The change stage was tried at both levels on release
+1.0's databases, rebuilt by the frozen flow in a working build (trials E3 and
+E4, records in runs/e3_eco_trial.rst and runs/e4_eco_route.rst):
 
-- Top (spare cells only): 23 groups of 10 cells, 230 cells and 28.5 um2, 1.04%
-  of the released cell area, every point of the strip within 22.3 um of a
-  group; no released cell moved and 24 nets routed again. The detailed route
-  held 265 violations to its last iteration, most on the groups' tie nets,
-  each of which ties 22 inputs inside a few micrometres. The stage now fails
-  on such a route; the tie wiring is to be spread before the next run.
-- Tile (the read-and-clear patch and spare cells): 40 groups, 400 cells and
-  33 patch cells legalized with no released cell moved. The router lost the access point of a
-  few untouched scan pins (DRT-1231) and the stage routes their nets again.
-  The detailed route then held 1,369 violations to its last iteration, 645
-  of them against the supply rails and 368 on the tie nets, and the stage
-  stopped on a Tcl error after its antenna check (cause not found) before
-  writing the database.
+- Top (spare cells only), E4: 18 groups, 324 cells and 28.6 um2, 1.04% of the
+  released cell area. Each kind is within 30.2 to 35.4 um of every point of
+  the strip, against about 30 um. No released cell moved. 166 nets were
+  routed again, 162 changed and 4 held nets beside a new wire, with no
+  violation by the router or by its check of the whole block.
+- Tile (the read-and-clear patch and spare cells), E4: 32 groups, 576 cells
+  and 50.9 um2 (1.13%) and 33 patch cells, 17 gates removed, no released cell
+  moved, utilization 63.9% before and 64.4% after. Each kind is within 13.1
+  to 20.3 um of every point, against about 15 um. The route does not
+  converge: the router does not see the corner and end-of-line rules against
+  the held wiring, and the whole-block check found 165 new violations after
+  the first route and 170 after routing the 102 held nets beside them again.
+  The stage was stopped there.
 
-No repair, fill, GDS, view, sign-off, hand-off or own check of release 1.1
-has run, so the ECO report against release 1.0 (cells added, removed, resized
-and moved, nets routed again, and each sign-off figure before and after, from
+No sign-off, hand-off or own check of release 1.1 has passed, so the ECO
+report against release 1.0 (cells added, removed, resized and moved, nets
+routed again, and each sign-off figure before and after, from
 `scripts/release_figures.py compare runs/release_1.0_figures.csv`) is not yet
 written.
 
@@ -214,13 +219,13 @@ Closed for release 1.0 (run S11 unless named):
 
 Open:
 
-- Release 1.1 (see its section): no whole run. The change stage did not
-  route clean at the top in trial E3 (265 violations on the spare groups' tie
-  nets), nor at the tile (1,369 violations, most against the supply rails or
-  on the tie nets).
-  `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` have not yet
-  been run past the bench; their `[frozen]` tables list no exception yet,
-  while the tile's patch removes the 16 old clear gates.
+- Release 1.1 (see its section): no whole run. The change stage routes the
+  top clean (E4) but not the tile, whose new wires break corner and
+  end-of-line rules against the held wiring that the router does not see.
+  The tile's spares reach every point within 13.1 to 20.3 um by kind (about
+  15 um asked) and the top's within 30.2 to 35.4 um (about 30 um asked).
+  Neither ECO configuration has passed sign-off past the bench, and
+  `runs/signoff.csv` has no row for them yet.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
@@ -254,12 +259,12 @@ ci`, which adds the mutants and coverage of both levels on release 1.1's
 sources, the four-state simulation on them, the tile's flow through placement
 with its constraint, placement, supply and floorplan checks (`tile-ci`), and
 `signoff run --early` on the placed tile and on the top synthesized against
-the placed tile's views (`top-ci`). The CI dry run of commit `3dfbce3` passed
-in 16 minutes on this machine, beside two layout runs; release 1.1's mutants
-were 30 of 30 and 20 of 20 at both levels (the tile's with its extra bench),
-and its coverage 95.1% of lines and 93.3% of branches at the tile, 97.5% and
-96.7% at the top. The review's tests came later; with design review row 30
-mended in the manual, every run passes again (see "Closed and open").
+the placed tile's views (`top-ci`). The CI dry run of commit `4a78f84` passed
+in 12 minutes on this machine, beside layout runs; release 1.1's mutants were
+30 of 30 and 20 of 20 at both levels (the tile's control mutants 19 of 20 by
+its own bench alone, as in release 1.0), and its coverage 95.1% of lines and
+93.3% of branches at the tile, 97.5% and 96.7% at the top. Every bench run of
+both releases passes at both levels.
 
 ## Build
 
