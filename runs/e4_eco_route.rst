@@ -103,6 +103,21 @@ The tile's spares as placed (from the attempt before, same placement):
 The placement search moves a cell up to 10 um from its start to find clear
 sites, so most kinds reach 17 to 20 um, over the 15 um asked.
 
+After the top's change, the frozen repair stage ran on it with the tile's
+views of an earlier attempt (a trial only). The top's released hold at FF
+(+2.4 ps) lies under the stage's 6 ps trigger, so it repaired: 9 slow loads
+buffered and 21 hold buffers, setup +62.8 ps and hold +12.0 ps on estimated
+wires. Its detailed route of the nets that the repair changed, with no net
+held, stayed at 50 violations from its second iteration to its eighth and
+then rose to 175, and was stopped by hand. The frozen stage has no held
+wiring and no retry.
+
+To see whether a plain route of the whole block could clear the tile's last
+violations, the router was run once, with no net held, on the tile after its
+first extra round. It held 537 violations in its first two iterations (the
+446 that its check finds in the released route as well) and stopped on
+DRT-1231 at ``forwarded_count[21]/SE`` of port 7, as in E3.
+
 Next
 ----
 
@@ -112,3 +127,6 @@ Next
   obstructions), or the last violations must be cleared by a route of the
   whole block that is allowed to move only the nets that they name.
 - The spares' reach in the tile: a shorter search, or more groups.
+- The top's repair after the change: its hold trigger makes it repair on
+  release 1.0's own +2.4 ps, and its route, which holds no net, does not
+  converge beside the spare cells.

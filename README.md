@@ -224,8 +224,11 @@ Open:
   end-of-line rules against the held wiring that the router does not see.
   The tile's spares reach every point within 13.1 to 20.3 um by kind (about
   15 um asked) and the top's within 30.2 to 35.4 um (about 30 um asked).
-  Neither ECO configuration has passed sign-off past the bench, and
-  `runs/signoff.csv` has no row for them yet.
+  The frozen repair stage after the top's change repairs on release 1.0's own
+  +2.4 ps of hold (its trigger is 6 ps), and its route, which holds no net,
+  did not converge in E4 (50, then 175 violations). Neither ECO configuration
+  has passed sign-off past the bench, and `runs/signoff.csv` has no row for
+  them yet.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
