@@ -419,11 +419,14 @@ strip of ``mdf_top`` between the two rows of tiles. Each group has one cell
 of each kind below, all LVT, and each cell has a tie cell of its own. The
 number of groups is set so that they take about 1% of the level's cell area
 before the change, tie cells included. The cells of a group start on a 3 by 3
-grid 3 um and four rows apart around the centre of the group's grid cell. Each
-cell then takes free sites, with one free site on each side, near its start
-where the fewest wires of the released route run over it on M2 and M3, so
-that its pins can be reached without moving those wires. Each tie cell stands
-beside its spare cell.
+grid 1.5 um and two rows apart around the centre of the group's grid cell.
+Each cell then takes free sites within about 2 um of its start (twice that if
+all are covered), with one free site on each side, where the fewest wires of
+the released route run over it on M2 and M3, so that its pins can be reached
+without moving those wires. The flip-flop has M2 shapes of its own over most
+of its width; it takes the sites where they meet the wires of the fewest
+released nets, and those nets are routed again around it. Each tie cell
+stands beside its spare cell.
 
 .. list-table::
    :header-rows: 1

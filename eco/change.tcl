@@ -7,6 +7,16 @@ read_db $build/released.odb
 set_eco_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# A new cell's own M2 shapes keep this room from held M2 wires: along the track, two M2
+# pitches for the end-of-line rules; across it, less than one track, so that a wire on the next
+# track may pass.
+set metal_room_x [expr {round(0.08 * $dbu)}]
+set metal_room_y [expr {round(0.01 * $dbu)}]
+# room (um) of a routing obstruction around a violation of a new wire against a held one,
+# more than the M2 and M3 end-of-line and corner rules ask; and the most rounds of routing
+# again after the first route
+set change_block_room 0.05
+set change_rounds 10
 source $::env(CHANGE_SETTINGS)
 
 # The router's own check finds violations in the released route too, which sign-off does not
@@ -186,6 +196,7 @@ dict for {name pins} [net_snapshot] {
   }
 }
 site_map $changed_names $new_names
+set cleared_nets {}
 set covered_cells 0
 foreach inst $new_cells {
   set name [$inst getName]
@@ -197,12 +208,27 @@ foreach inst $new_cells {
     set target [dict get $targets $name]
   }
   # a cell that finds no clear sites searches twice as far once
-  set best [find_sites $inst {*}$target $new_cell_reach_sites $new_cell_reach_rows]
-  if {[lindex $best 3] > 0} {
-    set wider [find_sites $inst {*}$target [expr {2 * $new_cell_reach_sites}] [expr {2 * $new_cell_reach_rows}]]
-    if {[lindex $wider 3] < [lindex $best 3]} {
+  if {[string match spare_* $name]} {
+    set reach_sites $spare_reach_sites
+    set reach_rows $spare_reach_rows
+  } else {
+    set reach_sites $new_cell_reach_sites
+    set reach_rows $new_cell_reach_rows
+  }
+  set best [find_sites $inst {*}$target $reach_sites $reach_rows]
+  # a cell with M2 of its own takes the nearest sites where it meets the fewest held nets
+  if {$best eq {} || ([lindex $best 3] > 0 && [llength [master_metal [$inst getMaster]]] == 0)} {
+    set wider [find_sites $inst {*}$target [expr {2 * $reach_sites}] [expr {2 * $reach_rows}]]
+    if {$best eq {} || ($wider ne {} && [lindex $wider 3] < [lindex $best 3])} {
       set best $wider
     }
+  }
+  # a cell with no free sites within twice its reach searches further
+  for {set factor 4} {$best eq {} && $factor <= 16} {set factor [expr {2 * $factor}]} {
+    set best [find_sites $inst {*}$target [expr {$factor * $reach_sites}] [expr {$factor * $reach_rows}]]
+  }
+  if {$best eq {}} {
+    error "change: no free sites for $name within sixteen times the reach"
   }
   if {[take_sites $inst $best] > 0} {
     incr covered_cells
@@ -259,6 +285,15 @@ dict for {name pins} $nets_after {
     lappend changed $name
   }
 }
+# held nets whose M2 a new cell's own M2 meets
+set cleared {}
+foreach name [dict keys $cleared_nets] {
+  if {$name ni $changed} {
+    lappend cleared $name
+  }
+}
+set changed_pins [llength $changed]
+lappend changed {*}$cleared
 # Only the changed nets lose their wires and are routed, and every other routed net is held as
 # it is. Each round routes in a session of its own, because a second global route in one
 # session leaves the nets that it had held before without guides.
@@ -266,26 +301,41 @@ foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
 write_db $build/change_check.odb
-proc route_round {nets label} {
+proc route_round {nets label {blocks {}}} {
   global build reports
   set list [open $reports/change_nets_$label.txt w]
   puts $list [join $nets \n]
   close $list
+  set list [open $reports/change_blocks_$label.txt w]
+  foreach box $blocks {
+    puts $list $box
+  }
+  close $list
   set log $build/logs/change_$label.log
   if {[catch {exec env CHANGE_DB=$build/change_check.odb CHANGE_NETS=$reports/change_nets_$label.txt \
-      CHANGE_LABEL=$label openroad -no_init -exit eco/route.tcl > $log 2>@1}]} {
+      CHANGE_BLOCKS=$reports/change_blocks_$label.txt CHANGE_LABEL=$label \
+      openroad -no_init -exit eco/route.tcl > $log 2>@1}]} {
     error "change: route $label failed, see $log"
   }
-  puts "change: route $label, [llength $nets] nets, see $log"
+  puts "change: route $label, [llength $nets] nets, [llength $blocks] obstructions, see $log"
 }
 route_round $changed change
 set last_round change
 
-# The router does not hold every rule against the held wires, so the whole block is checked
-# after the route. A held net with a new violation is routed again with the changed nets, for at
-# most four rounds.
+# The router keeps the held wiring's spacing but not its corner and end-of-line rules, so the
+# whole block is checked by the router after the route, and only violations that the released
+# route lacks count. Where a violation names a routed net, that net is routed again in the next
+# round with a routing obstruction over the place (the violation's box, widened by
+# change_block_room on its layer), and every other net held; obstructions stay for the later
+# rounds. Where the obstruction would cover a pin of a net to be routed on M1 or M2, from which
+# the router reaches the cells' pins, or the violation names
+# only held nets and cells (a new cell against a held wire), or names a net that has been routed
+# again twice already, its held nets are routed again with the routed ones instead. At most
+# change_rounds rounds.
 set routed $changed
 set neighbours {}
+set blocks {}
+set reroutes {}
 for {set round 1} {1} {incr round} {
   set added {}
   foreach violation [check_routes $build/change_check.odb $reports/change_check_$round.rpt] {
@@ -293,24 +343,84 @@ for {set round 1} {1} {incr round} {
       lappend added $violation
     }
   }
+  set again {}
   set new_nets {}
+  set new_blocks 0
   foreach violation $added {
-    foreach name [lindex $violation 1] {
-      if {$name ni $routed && $name ni $new_nets} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+    lassign $violation type names box
+    set mine {}
+    set others {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$name in $routed} {
+        lappend mine $name
+      } else {
+        lappend others $name
+      }
+    }
+    set obstruction {}
+    if {[llength $mine] > 0} {
+      if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $box -> x0 y0 x1 y1 layer]} {
+        error "change: violation box not understood: $box"
+      }
+      set obstruction [list $layer [expr {round(($x0 - $change_block_room) * $dbu)}] \
+        [expr {round(($y0 - $change_block_room) * $dbu)}] [expr {round(($x1 + $change_block_room) * $dbu)}] \
+        [expr {round(($y1 + $change_block_room) * $dbu)}]]
+      # an obstruction on M1 or M2 over a pin of a net to be routed would bar the pin's access
+      lassign $obstruction layer bx0 by0 bx1 by1
+      foreach name [expr {$layer in {M1 M2} ? $mine : {}}] {
+        foreach iterm [[$block findNet $name] getITerms] {
+          set pin [$iterm getBBox]
+          if {[$pin xMin] < $bx1 && [$pin xMax] > $bx0 && [$pin yMin] < $by1 && [$pin yMax] > $by0} {
+            set obstruction {}
+          }
+        }
+      }
+    }
+    # a net routed again twice already takes the held nets of its violation along, so that the
+    # router sees both sides
+    set chronic 0
+    foreach name $mine {
+      if {[dict_get_or $reroutes $name 0] >= 2} {
+        set chronic 1
+      }
+    }
+    if {$obstruction ne {} && !$chronic} {
+      lappend blocks $obstruction
+      incr new_blocks
+      foreach name $mine {
+        if {$name ni $again} {
+          lappend again $name
+        }
+      }
+    } else {
+      # no obstruction: the held nets of the violation are routed again with the others
+      foreach name $mine {
+        if {$name ni $again} {
+          lappend again $name
+        }
+      }
+      foreach name $others {
+        if {$name ni $again} {
+          lappend again $name
           lappend new_nets $name
         }
       }
     }
   }
-  puts "change: check $round finds [llength $added] violations that the change adds, [llength $new_nets] held nets among them"
-  if {[llength $added] == 0 || $round > 4} {
+  puts "change: check $round finds [llength $added] violations that the change adds: [llength $again] nets to route again, $new_blocks new obstructions, [llength $new_nets] of the nets held until now"
+  if {[llength $added] == 0 || $round > $change_rounds} {
     break
   }
   lappend neighbours {*}$new_nets
   lappend routed {*}$new_nets
-  route_round $routed round_$round
+  foreach name $again {
+    dict incr reroutes $name
+  }
+  route_round $again round_$round $blocks
   set last_round round_$round
 }
 set route_violations [llength $added]
@@ -393,8 +503,11 @@ puts $report [format "new cells placed under held wires %d, moved by the legaliz
 puts $report [format "utilization of the core %.1f%% before, %.1f%% after" \
   [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $final_area / $core_area}]]
 puts $report [format "released cells moved %d" [llength $moved]]
-puts $report [format "nets routed again %d: %d changed and %d held nets beside them; every other net held" \
-  [llength $routed] [llength $changed] [llength $neighbours]]
+puts $report [format "nets routed again %d: %d changed, %d under a new cell's M2 and %d held nets beside them; every other net held" \
+  [llength $routed] $changed_pins [llength $cleared] [llength $neighbours]]
+foreach name $cleared {
+  puts $report "  routed again under a new cell's M2: $name"
+}
 foreach name $neighbours {
   puts $report "  routed again beside a new wire: $name"
 }

@@ -9,9 +9,11 @@ set spare_kinds {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_pin L
 set spare_share 1.0
-# start offsets of a group's cells, about ten sites and four rows apart
-set spare_spread_x 3.0
-set spare_spread_y 1.08
+# start offsets of a group's cells, about five sites and two rows apart: each kind then starts
+# at most 1.6 um from its group's centre, where wider offsets carried the kinds of the groups
+# at the region's edges past the distance asked
+set spare_spread_x 1.5
+set spare_spread_y 0.54
 
 # the strip between the two rows of tiles, across the core
 set core [$block getCoreArea]
@@ -35,3 +37,6 @@ set spare_region [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom
 # a new cell's search for free sites, about 5 um either way
 set new_cell_reach_sites 100
 set new_cell_reach_rows 20
+# a spare cell's and its tie's search, about 2 um either way, so that the grid keeps its reach
+set spare_reach_sites 40
+set spare_reach_rows 8
