@@ -140,6 +140,32 @@ Probe: a route with no net held
 To learn whether the router keeps a routed net that has no guides, five
 two-pin nets of the released top lost their wires, the global route gave
 them guides, every other net's guides were cleared, and the detailed router
-ran on 6 threads with its wires in place. It took the nets without guides
-without an error, and its first iteration took about 9 minutes on the top
-(75 violations after it). PROBE
+ran on 6 threads (four iterations) with every other wire in place, nothing
+held. It took the nets without guides without an error, in 23 minutes, most
+of them in its first two iterations (10 and 12 minutes beside other runs).
+A DEF written before and after, compared net by net:
+
+.. code-block:: text
+
+    nets 22605, changed besides the five 27, lost their routing 0
+    changed: hclk, clknet_0_hclk, the clk_zone_* trunk nets and their delay nets
+    router violations after it 49 (48 metal spacing, 1 cut spacing), all on those nets
+
+Every net without guides kept its wiring exactly, except the 27 clock nets
+with a non-default rule, which lost their ``TAPER`` marks at the pins (the
+router wrote them back at the rule's width) and so met their neighbours and
+the rails on M1 and M2. So a net can be kept by taking away its guides while
+it stays an ordinary net, which the router then sees with all its rules;
+only the nets with a non-default rule need to be held as special wiring.
+
+Next
+----
+
+- Route the change with every unchanged net kept by clearing its guides,
+  and only the nets with a non-default rule held as special wiring; then the
+  router sees the corner and end-of-line rules of the wiring around the new
+  wires. Each such route takes the router's first two iterations over the
+  whole block (about 20 minutes on the top), so the rounds after it should
+  be few.
+- Checks of the two levels in sequence, never side by side (28 GB each on
+  the tile).

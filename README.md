@@ -86,6 +86,11 @@ runs/e5_eco_route.rst). Its route converges at neither level yet:
   top's.
 - E4's clean top route was made with the router's patches missing from the
   held wiring; it was not taken to sign-off.
+- A probe on the top (E5) found that the router keeps the wiring of an
+  ordinary net whose guides are cleared, and sees all its rules; only nets
+  with a non-default rule lost their `TAPER` marks. The next attempt keeps
+  the unchanged nets that way and holds only the clock nets with a
+  non-default rule.
 - Placement (E5, the stage's placement part alone): no released cell moves.
   Tile: 32 groups, 576 spare cells and 50.9 um2 (1.13% of the released cell
   area), 33 patch cells, 17 gates removed, utilization 63.9% before and
