@@ -295,8 +295,9 @@ foreach name [dict keys $cleared_nets] {
 set changed_pins [llength $changed]
 lappend changed {*}$cleared
 # Only the changed nets lose their wires and are routed, and every other routed net is held as
-# it is. Each round routes in a session of its own, because a second global route in one
-# session leaves the nets that it had held before without guides.
+# it is: kept as an ordinary net without guides, or as special wiring if it has a non-default
+# rule (route_changed). Each round routes in a session of its own, because a second global
+# route in one session leaves the nets that it had held before without guides.
 foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
@@ -322,8 +323,8 @@ proc route_round {nets label {blocks {}}} {
 route_round $changed change
 set last_round change
 
-# The router keeps the held wiring's spacing but not its corner and end-of-line rules, so the
-# whole block is checked by the router after the route, and only violations that the released
+# The router keeps the special wiring's spacing but not its corner and end-of-line rules (E5),
+# so the whole block is checked by the router after the route, and only violations that the released
 # route lacks count. Where a violation names a routed net, that net is routed again in the next
 # round with a routing obstruction over the place (the violation's box, widened by
 # change_block_room on its layer), and every other net held; obstructions stay for the later
@@ -433,11 +434,14 @@ foreach line [split [read $drc_file] \n] {
   }
 }
 close $drc_file
-incr drc $route_violations
 
+# The router's own count reports end-of-line markers against the special wiring of the held
+# nets with a non-default rule that the check of the real wiring does not find (trial E5: 6 on
+# the top, beside two clock nets' tapered pin patches). The check of the whole block after the
+# last round, against the released route, judges the route.
 # The frozen repair, fill and view scripts read a routed database by its stage name. A route
 # with violations is kept under another name for study, and the stage fails after its report.
-set clean [expr {$drc == 0}]
+set clean [expr {$route_violations == 0}]
 file rename -force $build/change_check.odb [expr {$clean ? "$build/5_2_route.odb" : "$build/change_failed.odb"}]
 
 # report
@@ -511,11 +515,11 @@ foreach name $cleared {
 foreach name $neighbours {
   puts $report "  routed again beside a new wire: $name"
 }
-puts $report [format "route violations %d (the router %d, the block check %d new); the kit has no antenna rules" \
-  $drc [expr {$drc - $route_violations}] $route_violations]
+puts $report [format "route violations %d new by the check of the whole block (the router reported %d against the held wiring); the kit has no antenna rules" \
+  $route_violations $drc]
 close $report
 puts [exec cat $reports/change.rpt]
 if {!$clean} {
-  error "change: the route has $drc violations, see $reports/change_drc_$last_round.rpt and $reports/change_check_$round.rpt"
+  error "change: the route has $route_violations new violations, see $reports/change_drc_$last_round.rpt and $reports/change_check_$round.rpt"
 }
 

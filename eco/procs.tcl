@@ -89,7 +89,7 @@ proc unrouted_nets {} {
 # pins of nets that it was not asked to route (DRT-1231). Every routed net outside the change is
 # therefore held while the router runs: its wire is detached, and its shapes stand as special
 # wires, which the router keeps as they are. Returns each held net with its wire and cell pins.
-proc hold_routes {changed} {
+proc hold_routes {changed {only_rules 0}} {
   set block [ord::get_db_block]
   set skip {}
   foreach name $changed {
@@ -102,6 +102,9 @@ proc hold_routes {changed} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    if {$only_rules && [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -576,8 +579,8 @@ proc check_routes {database file} {
   return $violations
 }
 
-# Only the changed nets lose their wires and are routed. Every other routed net is held as it
-# is.
+# Only the changed nets lose their wires and are routed. Every other routed net keeps its wire
+# as it is.
 proc route_changed {changed label reports} {
   set block [ord::get_db_block]
   foreach name $changed {
@@ -594,16 +597,31 @@ proc route_changed {changed label reports} {
       lappend untouched $inst
     }
   }
-  set held [hold_routes $changed]
-  puts "route: [llength $changed] nets to route, [llength $held] held"
+  # Every other routed net keeps its wire as an ordinary net without guides, which the router
+  # neither routes again nor moves but sees with all its rules (trial E5). A net with a
+  # non-default rule is held as special wiring instead, since the router writes its wire back
+  # without the TAPER marks at its pins.
+  set held [hold_routes $changed 1]
   global_route -congestion_report_file $reports/change_congestion_$label.rpt
-  # the global route gives guides to the held nets too, which the detailed router would read
-  foreach entry $held {
-    [lindex $entry 0] clearGuides
+  # the global route gives guides to every net, which the detailed router would read
+  set to_route {}
+  foreach name $changed {
+    dict set to_route $name 1
   }
+  set kept 0
+  foreach net [$block getNets] {
+    if {![dict exists $to_route [$net getName]]} {
+      $net clearGuides
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr kept
+      }
+    }
+  }
+  puts "route: [llength $changed] nets to route, $kept kept without guides, [llength $held] held"
   # Against held wiring the router reached its last violations by its sixth iteration, and each
   # stubborn-tile iteration after that took three minutes on the tile without clearing one
-  # (trial E5); the whole-block check after the round takes up what is left.
+  # (trial E5); the whole-block check after the round takes up what is left. The first two
+  # iterations cover the whole block.
   set failed [catch {detailed_route -output_drc $reports/change_drc_$label.rpt -verbose 1 \
     -droute_end_iter 7} message]
   release_routes $held

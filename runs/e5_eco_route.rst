@@ -62,11 +62,11 @@ Two more changes came from the same attempts:
 The results
 -----------
 
-Neither level's change stage ended, so no database and no change report of
-release 1.1 came from E5. Both ran on 8 threads side by side in the last
-attempt, with the stage as committed except the clock weight.
+With the unchanged nets held as special wiring (the first attempts), neither
+level's change stage ended. Both ran on 8 threads side by side in the third
+attempt, with the stage of that time except the clock weight.
 
-Top, stopped by hand after its fifth check (an attempt before, without the
+Top, third attempt, stopped by hand after its fifth check (an attempt before, without the
 weights and the rule for nets routed twice, went 12, 7, 5, 1, 6):
 
 .. code-block:: text
@@ -93,7 +93,8 @@ meets other held wiring along its new way, whose corners the router does not
 see, and two long nets (``net12391`` and ``net12290``) were routed again up
 to five times in the first attempt.
 
-Tile, killed by the machine's memory limit in its second check:
+Tile, third attempt, killed by the machine's memory limit in its second
+check:
 
 .. code-block:: text
 
@@ -158,14 +159,63 @@ the rails on M1 and M2. So a net can be kept by taking away its guides while
 it stays an ordinary net, which the router then sees with all its rules;
 only the nets with a non-default rule need to be held as special wiring.
 
+Last attempt: unchanged nets kept without guides
+------------------------------------------------
+
+The route now keeps every unchanged routed net as an ordinary net whose
+guides are cleared after the global route, and holds as special wiring only
+the nets with a non-default rule (the clock nets). The rounds, obstructions
+and whole-block check stay as above. The router's own count against the
+held clock wiring is no longer counted: the top's first route ended with 6
+end-of-line markers between two clock nets' tapered pin patches and their
+neighbours, which the check of the real wiring did not find. Both levels ran
+one after the other on 8 threads, the tile by make, the top by hand.
+
+Top, 1,459 s. The stage failed on those 6 router markers before the
+criterion above was changed; the check of the whole block found no new
+violation:
+
+.. code-block:: text
+
+    change: 324 new cells placed, 169 of them under held wires
+    change: the legalizer moved 0 new cells
+    route: 179 nets to route, 22551 kept without guides, 29 held
+    router violations by iteration: 516, 30, 21, 9, 9, 6, 6, 6
+    change: check 1 finds 0 violations that the change adds: 0 nets to route again, 0 new obstructions, 0 of the nets held until now
+    released cells moved 0
+    nets routed again 179: 162 changed, 17 under a new cell's M2 and 0 held nets beside them; every other net held
+
+Tile:
+
+.. code-block:: text
+
+    change: 609 new cells placed, 286 of them under held wires
+    change: the legalizer moved 0 new cells
+    route: 437 nets to route, 34578 kept without guides, 120 held
+    router violations by iteration: 1747, 88, 46, 13, 13, 9, 9, 9
+    change: check 1 finds 10 violations that the change adds: 6 nets to route again, 9 new obstructions, 0 of the nets held until now
+    change: route round_1, 6 nets, 9 obstructions
+    change: check 2 finds 2 violations that the change adds: 2 nets to route again, 1 new obstructions, 0 of the nets held until now
+    change: route round_2, 2 nets, 10 obstructions
+    change: check 3 finds 1 violations that the change adds: 1 nets to route again, 0 new obstructions, 0 of the nets held until now
+
+The first check's 10 new violations (4 corner spacing on M3, three of them
+beside a clock net, and 6 markers of one spare flip-flop's tie net) fell to
+2, then to 1: an end-of-line keep-out on M2 inside the tie net of spare
+``spare_5_3_AOI21x1`` (87.81, 56.25 um), which names no other net and sits
+over the cell's pins, so no obstruction may go there and routing the net
+again gives the same wire. The stage was stopped by hand in its third round,
+since the rounds left would repeat it, so no release 1.1 tile database came
+from E5 either. Against the 183 new violations of the held-wiring route this
+is the first tile route within reach of clean.
+
 Next
 ----
 
-- Route the change with every unchanged net kept by clearing its guides,
-  and only the nets with a non-default rule held as special wiring; then the
-  router sees the corner and end-of-line rules of the wiring around the new
-  wires. Each such route takes the router's first two iterations over the
-  whole block (about 20 minutes on the top), so the rounds after it should
-  be few.
+- The tile's last violation: an end-of-line keep-out between the pins of a
+  spare gate whose inputs share one tie net. Tie each input of a spare gate
+  on a tie cell of its own, or let the spare gate search sites where its tie
+  wiring has room, then run the change stage of both levels by make and the
+  rest of the ECO chain.
 - Checks of the two levels in sequence, never side by side (28 GB each on
   the tile).

@@ -380,23 +380,23 @@ holds the figures of the last recorded sign-off run.
      - ``e4_eco_route.rst``
    * - E5
      - top
-     - release 1.1's change stage with patches held and obstructions: checks 11, 9, 5, 8, 18, stopped
+     - release 1.1's change stage, unchanged nets kept without guides: no new violation by the whole-block check
      - n/a
      - n/a
      - n/a
      - n/a
-     - 18
+     - 0
      - 18 spare groups, 324 cells (1.04%), each kind within 28.3 um, no released cell moved
      - ``70c8318``
      - ``e5_eco_route.rst``
    * - E5
      - tile
-     - release 1.1's change stage: 183 new violations after the first route; second check killed out of memory
+     - release 1.1's change stage, unchanged nets kept without guides: 10, 2, then 1 new violation, stopped
      - n/a
      - n/a
      - n/a
      - n/a
-     - 183
+     - 1
      - 32 spare groups, 576 cells (1.13%), each kind within 15.1 um, 33 patch cells, no released cell moved
      - ``70c8318`` with ``eco/read_clear.patch``
      - ``e5_eco_route.rst``

@@ -54,12 +54,14 @@ clean clone). The change lives in `eco/`:
   in place; a spare flip-flop, which has M2 shapes of its own, takes the
   sites where they meet the fewest released nets, and those nets are routed
   again. Only the nets that the change touches are routed, in sessions of
-  their own (`eco/route.tcl`), while every other net is held as special
-  wiring, the router's patches included. The router's own check of the whole
-  block then judges the new wires, since the router does not hold corner and
-  end-of-line rules against held wiring: a routed net with a new violation
-  is routed again with a routing obstruction over the place, and a held net
-  is routed again only where an obstruction would cover a pin. The frozen
+  their own (`eco/route.tcl`): every other routed net keeps its wire as an
+  ordinary net whose guides are cleared, which the router neither moves nor
+  routes again but sees with all its rules, and the clock nets with a
+  non-default rule are held as special wiring (the router's patches
+  included). The router's own check of the whole block then judges the new
+  wires against the released route: a routed net with a new violation is
+  routed again with a routing obstruction over the place, and a held net is
+  routed again only where an obstruction would cover a pin. The frozen
   repair, fill, GDS and view scripts then run on `build/eco`.
 - `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` sign release
   1.1 off with the same limits, a `[frozen]` table against release 1.0's
@@ -74,31 +76,28 @@ Status: release 1.1 is not made, and nothing of it is signed off. No whole
 run of it has been made. The change stage was tried at both levels on release
 1.0's databases, rebuilt by the frozen flow in a working build (trials E3 to
 E5, records in runs/e3_eco_trial.rst, runs/e4_eco_route.rst and
-runs/e5_eco_route.rst). Its route converges at neither level yet:
+runs/e5_eco_route.rst). In its last attempt (E5, the stage as on main):
 
-- The router does not hold the corner and end-of-line rules of held wiring:
-  after the first route the whole-block check finds 183 new violations on
-  the tile (165 of them corner spacing on M2 and M3) and 11 on the top (E5),
-  none of which the router reported. Routing the held nets again with the
-  new ones (E4) and routing the new ones again under obstructions over each
-  violation (E5) each move the violations along: the top's checks went 11, 9,
-  5, 8, 18. The tile's second check was killed out of memory beside the
-  top's.
-- E4's clean top route was made with the router's patches missing from the
-  held wiring; it was not taken to sign-off.
-- A probe on the top (E5) found that the router keeps the wiring of an
-  ordinary net whose guides are cleared, and sees all its rules; only nets
-  with a non-default rule lost their `TAPER` marks. The next attempt keeps
-  the unchanged nets that way and holds only the clock nets with a
-  non-default rule.
-- Placement (E5, the stage's placement part alone): no released cell moves.
-  Tile: 32 groups, 576 spare cells and 50.9 um2 (1.13% of the released cell
-  area), 33 patch cells, 17 gates removed, utilization 63.9% before and
-  64.4% after, each kind within 11.5 to 15.1 um of every point (about 15 um
-  asked); 89 held nets under the spare flip-flops' M2 are to be routed
-  again. Top: 18 groups, 324 cells and 28.6 um2 (1.04%), each kind within
-  26.2 to 28.3 um of every point of the strip (about 30 um asked); 17 held
-  nets under the flip-flops, three of them spine nets, to be routed again.
+- Route: every unchanged net keeps its wire without guides, where the router
+  sees all its rules. The top's route adds no violation by the router's
+  check of the whole block (its stage then still failed on 6 router markers
+  against held clock wiring, which the check of the real wiring does not
+  find and which no longer count). The tile's first route adds 10, and two more
+  rounds leave 1: an end-of-line keep-out inside the tie net of one spare
+  AOI21 gate, over its pins, which the rounds cannot clear. The tile's
+  stage was stopped there, so release 1.1 has no tile database yet. With the
+  unchanged nets held as special wiring (E4 and E5's first attempts) the
+  router did not see their corner and end-of-line rules, and 170 to 183 new
+  violations stayed on the tile.
+- Placement: no released cell moves. Tile: 32 groups, 576 spare cells and
+  50.9 um2 (1.13% of the released cell area), 33 patch cells, 17 gates
+  removed, utilization 63.9% before and 64.4% after, each kind within 11.5
+  to 15.1 um of every point (about 15 um asked). Top: 18 groups, 324 cells
+  and 28.6 um2 (1.04%), each kind within 26.2 to 28.3 um of every point of
+  the strip (about 30 um asked).
+- The spare flip-flops' own M2 sends held nets to be routed again: 89 on the
+  tile and 17 on the top, three of them spine nets, all named in the change
+  report.
 
 No sign-off, hand-off or own check of release 1.1 has passed, so the ECO
 report against release 1.0 (cells added, removed, resized and moved, nets
@@ -235,17 +234,15 @@ Closed for release 1.0 (run S11 unless named):
 
 Open:
 
-- Release 1.1 (see its section): no whole run. The change stage's route
-  converges at neither level (E5): the router does not see the corner and
-  end-of-line rules of held wiring, and neither routing the held neighbours
-  again (E4) nor routing the new wires again under obstructions (E5) has
-  cleared the violations that its whole-block check finds. The spare
-  flip-flops' own M2 sends 89 held tile nets and 17 held top nets (three of
-  them spine nets) to be routed again. The frozen repair stage after the
-  top's change repairs on release 1.0's own +2.4 ps of hold (its trigger is
-  6 ps), and its route, which holds no net, did not converge in E4 (50, then
-  175 violations). Neither ECO configuration has passed sign-off past the
-  bench, and `runs/signoff.csv` has no row for them yet.
+- Release 1.1 (see its section): no whole run. The tile's change route ends
+  with one end-of-line keep-out inside a spare gate's tie net that its rounds
+  cannot clear (E5); the top's routes clean. The spare flip-flops' own M2
+  sends 89 held tile nets and 17 held top nets (three of them spine nets) to
+  be routed again. The frozen repair stage after the top's change repairs on
+  release 1.0's own +2.4 ps of hold (its trigger is 6 ps), and its route did
+  not converge in E4 (50, then 175 violations); it has not been run on E5's
+  top. Neither ECO configuration has passed sign-off past the bench, and
+  `runs/signoff.csv` has no row for them yet.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
