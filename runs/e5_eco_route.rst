@@ -199,6 +199,13 @@ Tile:
     change: route round_2, 2 nets, 10 obstructions
     change: check 3 finds 1 violations that the change adds: 1 nets to route again, 0 new obstructions, 0 of the nets held until now
 
+The tile after its second round, units in colour (crossbar green, filters
+yellow, equalizers cyan, counters pink, tile registers orange; the spare and
+patch cells among the uncoloured), drawn by ``flow/mdf_tile/images.tcl``
+from that database:
+
+.. image:: images/e5_tile_change_units.png
+
 The first check's 10 new violations (4 corner spacing on M3, three of them
 beside a clock net, and 6 markers of one spare flip-flop's tie net) fell to
 2, then to 1: an end-of-line keep-out on M2 inside the tie net of spare

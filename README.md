@@ -276,8 +276,8 @@ ci`, which adds the mutants and coverage of both levels on release 1.1's
 sources, the four-state simulation on them, the tile's flow through placement
 with its constraint, placement, supply and floorplan checks (`tile-ci`), and
 `signoff run --early` on the placed tile and on the top synthesized against
-the placed tile's views (`top-ci`). The CI dry run of commit `4a78f84` passed
-in 12 minutes on this machine, beside layout runs; release 1.1's mutants were
+the placed tile's views (`top-ci`). The CI dry run of commit `4bc3391` passed
+in 12 minutes on this machine, beside a layout run; release 1.1's mutants were
 30 of 30 and 20 of 20 at both levels (the tile's control mutants 19 of 20 by
 its own bench alone, as in release 1.0), and its coverage 95.1% of lines and
 93.3% of branches at the tile, 97.5% and 96.7% at the top. Every bench run of
