@@ -12,7 +12,6 @@ all: test
 
 -include flow/mdf_tile/mdf_tile.mk
 -include flow/mdf_top/mdf_top.mk
--include eco/eco.mk
 -include flow/common/targets.mk
 -include flow/common/verif.mk
 -include flow/common/flat.mk
@@ -31,31 +30,26 @@ lint:
 bench:
 	signoff run signoff/mdf_top.toml --only lock,design,bench --out build/signoff/mdf_top.bench
 
-# mutants and coverage judge the bench of release 1.1 on the patched sources; release 1.0's
-# sources are frozen and kept both bars at their release
 mutants: mutants-top mutants-tile
 
-mutants-top: eco-source
-	signoff run signoff/mdf_top_eco.toml --only mutants --out build/signoff/mdf_top_eco.mutants -j 4
+mutants-top:
+	signoff run signoff/mdf_top.toml --only mutants --out build/signoff/mdf_top.mutants -j 4
 
-mutants-tile: eco-source
-	signoff run signoff/mdf_tile_eco.toml --only mutants --out build/signoff/mdf_tile_eco.mutants -j 4
+mutants-tile:
+	signoff run signoff/mdf_tile.toml --only mutants --out build/signoff/mdf_tile.mutants -j 4
 
 coverage: coverage-top coverage-tile
 
-coverage-top: eco-source
-	signoff run signoff/mdf_top_eco.toml --only coverage --out build/signoff/mdf_top_eco.coverage
+coverage-top:
+	signoff run signoff/mdf_top.toml --only coverage --out build/signoff/mdf_top.coverage
 
-coverage-tile: eco-source
-	signoff run signoff/mdf_tile_eco.toml --only coverage --out build/signoff/mdf_tile_eco.coverage
+coverage-tile:
+	signoff run signoff/mdf_tile.toml --only coverage --out build/signoff/mdf_tile.coverage
 
-# the test command named in the README: the bench of release 1.0's frozen sources and of
-# release 1.1's patched copy, at both levels
-test: eco-source
+# the test command named in the README: the bench at both levels
+test:
 	signoff run signoff/mdf_top.toml --only lock,design,bench --out build/signoff/mdf_top.function
 	signoff run signoff/mdf_tile.toml --only lock,design,bench --out build/signoff/mdf_tile.function
-	signoff run signoff/mdf_top_eco.toml --only lock,design,bench --out build/signoff/mdf_top_eco.function
-	signoff run signoff/mdf_tile_eco.toml --only lock,design,bench --out build/signoff/mdf_tile_eco.function
 
 # views of the placed tile, for the top's synthesis where the tile is not routed
 PLACED_VIEWS = build/mdf_tile/views_placed
@@ -90,15 +84,13 @@ ci-flow:
 	$(MAKE) --no-print-directory tile-ci
 	$(MAKE) --no-print-directory top-ci
 
-# every level from a clean checkout: release 1.0's tile and top as the frozen flow builds them,
-# then the ECO of release 1.1 on their routed databases, its sign-off at both levels and the
-# project's own checks on its final databases; a failure does not stop the rest, and the time
+# every level from a clean checkout through sign-off, then the project's own
+# checks on the final databases; a failure does not stop the rest, and the time
 # of the whole run is kept
 signoff:
 	@mkdir -p build
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k tile top-eco top-bumps eco-tile eco-tile-signoff eco-top eco-top-signoff \
-	  handoff signoff-checks; status=$$?; \
+	$(MAKE) --no-print-directory -k tile tile-signoff top top-signoff handoff signoff-checks; status=$$?; \
 	echo "make signoff: exit $$status after $$(( $$(date +%s) - start )) s" | tee build/signoff_time.txt; \
 	exit $$status
 
@@ -113,7 +105,7 @@ signoff-checks: targets-selftest targets-check flat-timing flat-selftest scan-sh
 # read-back; RUN names the run in each file's header
 RUN ?= $(shell git rev-parse --short HEAD)
 
-handoff: eco-tile-abstract eco-top-abstract $(ECO_TILE)/6_final.gds $(ECO_TOP)/6_final.gds
+handoff: tile-abstract top-abstract build/mdf_tile/6_final.gds build/mdf_top/6_final.gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory -k handoff-readback handoff-selftest
 

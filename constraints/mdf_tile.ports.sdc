@@ -11,10 +11,12 @@ set_input_delay {*}$outside -max 510 $spine
 set_input_delay {*}$outside -min 40 $spine
 
 # egress
-# max: the top's 330 ps output delay plus its port buffer (about 25 ps at ss) and the short wire to the die edge.
+# max: the top's 330 ps output delay, its egress path of about 60 ps and the 125.2 ps by which T5 may be
+# clocked after the top's reference at ss (an insertion limit of 620 ps against a reference of 494.8 ps),
+# as the specification derives it (Timing budgets).
 # min: the top holds its pin to 0 ps, and its port buffer and wire add at least 10 ps at ff.
 set egress [get_ports {egr_data[*] egr_valid[*] egr_start[*] egr_end[*] egr_error[*]}]
-set_output_delay {*}$outside -max 370 $egress
+set_output_delay {*}$outside -max 515.2 $egress
 set_output_delay {*}$outside -min 10 $egress
 
 # register bus

@@ -36,14 +36,14 @@
     "plusargs": [
       "+test=workload",
       "+test=filter",
-      "+test=runts",
-      "+test=bit_slip",
+      "+test=runts,read_clear_same_edge",
+      "+test=bit_slip,read_clear_refused",
       "+test=reconfig",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=core_reset +stop_clock=1",
-      "+test=fabric_reset",
-      "+test=lost_end",
+      "+test=registers,read_clear",
+      "+test=core_reset,read_clear_core_reset",
+      "+test=core_reset,read_clear_core_reset +stop_clock=1",
+      "+test=fabric_reset,read_clear_fabric_reset",
+      "+test=lost_end,read_clear_back_to_back",
       "+test=bridge_race",
       "+test=random +seed=1"
     ]

@@ -127,12 +127,17 @@ package mdf_model_pkg;
     bit [31:0]    forwarded [PORTS];
     bit [31:0]    cut [PORTS];
 
+    // frames counted since reset, which no access clears
+    bit [31:0]    forwarded_frames [PORTS];
+    bit [31:0]    cut_frames [PORTS];
+
     int           port_count;
     int           lane_count;
     int           line_count;
 
     // hypothesis bookkeeping for the predictor
-    int           last_write;
+    int           last_access;
+    bit [31:0]    read_value;
     bit [31:0]    read_values [$];
 
     function new(int unsigned eq_depth);
@@ -141,7 +146,8 @@ package mdf_model_pkg;
       lane_count = LANES;
       line_count = DEPTH_MAX;
       in_reset = 0;
-      last_write = 0;
+      last_access = 0;
+      read_value = '0;
       clear();
     endfunction
 
@@ -185,6 +191,8 @@ package mdf_model_pkg;
         mask[p] = '0;
         forwarded[p] = '0;
         cut[p] = '0;
+        forwarded_frames[p] = '0;
+        cut_frames[p] = '0;
       end
     endfunction
 
@@ -233,15 +241,20 @@ package mdf_model_pkg;
         twin.mask[p] = mask[p];
         twin.forwarded[p] = forwarded[p];
         twin.cut[p] = cut[p];
+        twin.forwarded_frames[p] = forwarded_frames[p];
+        twin.cut_frames[p] = cut_frames[p];
       end
-      twin.last_write = last_write;
+      twin.last_access = last_access;
+      twin.read_value = read_value;
       twin.read_values = read_values;
       return twin;
     endfunction
 
     // loops run to a variable bound, so that the compiler keeps them as loops
     function bit same(mdf_model other);
-      if (in_reset != other.in_reset || last_write != other.last_write)
+      if (in_reset != other.in_reset || last_access != other.last_access)
+        return 0;
+      if (read_value != other.read_value)
         return 0;
       if (window_base != other.window_base || base_copy != other.base_copy)
         return 0;
@@ -257,6 +270,10 @@ package mdf_model_pkg;
         if (pending_error[p] != other.pending_error[p] || xbar_frame[p] != other.xbar_frame[p])
           return 0;
         if (forwarded[p] != other.forwarded[p] || cut[p] != other.cut[p])
+          return 0;
+        if (forwarded_frames[p] != other.forwarded_frames[p])
+          return 0;
+        if (cut_frames[p] != other.cut_frames[p])
           return 0;
         if (mask[p] != other.mask[p])
           return 0;
@@ -330,8 +347,9 @@ package mdf_model_pkg;
     endfunction
 
     // one core_clk edge: src holds the lane words sampled at this edge, and a
-    // write (if any) is performed at this same edge
-    function void step(lane_word_t src [LANES], bit write, bit [15:0] addr, bit [31:0] data);
+    // register access (if any) is performed at this same edge
+    function void step(lane_word_t src [LANES], bit access, bit write, bit [15:0] addr,
+                       bit [31:0] data);
       int port;
       int index;
       reg_kind_t kind;
@@ -341,7 +359,14 @@ package mdf_model_pkg;
         return;
       end
 
-      kind = write ? decode(addr, port, index) : REG_NONE;
+      kind = access ? decode(addr, port, index) : REG_NONE;
+
+      // a read returns the value before this edge, and clears only a counter
+      if (access && !write) begin
+        read_value = read(addr);
+        if (kind != REG_PORT_FORWARDED && kind != REG_PORT_CUT)
+          kind = REG_NONE;
+      end
 
       for (int p = 0; p < port_count; p++)
         step_port(p, (kind >= REG_PORT_CONFIG && port == p) ? kind : REG_NONE, index, data);
@@ -502,6 +527,8 @@ package mdf_model_pkg;
 
       forwarded[p] += 32'(forward_count);
       cut[p] += 32'(cut_count);
+      forwarded_frames[p] += 32'(forward_count);
+      cut_frames[p] += 32'(cut_count);
 
       case (kind)
         REG_PORT_CONFIG: begin
@@ -584,19 +611,21 @@ package mdf_model_pkg;
 
   // Every register access crosses between hclk and core_clk and lands on an edge
   // that the bench cannot see, so the predictor keeps one model for each edge at
-  // which a write may have been performed and drops those that the egress ports
-  // or the read data contradict.
+  // which a write or a counter read may have been performed and drops those that
+  // the egress ports or the read data contradict. Other reads change nothing and
+  // are matched against the values of every edge of their window.
   class mdf_predictor;
 
     typedef struct {
       int        id;
+      bit        write;
       bit [15:0] addr;
       bit [31:0] data;
-    } write_t;
+    } access_t;
 
     mdf_model  models [$];
-    write_t    writes [$];
-    int        next_write;
+    access_t   accesses [$];
+    int        next_access;
     bit        read_open;
     bit [15:0] read_addr;
     bit        release_open;
@@ -605,7 +634,7 @@ package mdf_model_pkg;
     function new(int unsigned eq_depth);
       mdf_model first = new(eq_depth);
       models.push_back(first);
-      next_write = 1;
+      next_access = 1;
       read_open = 0;
       release_open = 0;
       most_models = 1;
@@ -615,33 +644,79 @@ package mdf_model_pkg;
       return models[0];
     endfunction
 
-    // a write launched by the bench; it may be performed from the next edge on
-    function int open_write(bit [15:0] addr, bit [31:0] data);
-      write_t entry;
-      entry.id = next_write;
+    static function bit clears_on_read(bit [15:0] addr);
+      int port;
+      int index;
+      reg_kind_t kind = decode(addr, port, index);
+      return kind == REG_PORT_FORWARDED || kind == REG_PORT_CUT;
+    endfunction
+
+    // a write or counter read launched by the bench; it may be performed from
+    // the next edge on
+    function int open_access(bit write, bit [15:0] addr, bit [31:0] data);
+      access_t entry;
+      entry.id = next_access;
+      entry.write = write;
       entry.addr = addr;
       entry.data = data;
-      writes.push_back(entry);
-      next_write++;
+      accesses.push_back(entry);
+      next_access++;
       return entry.id;
     endfunction
 
     // Performed means the slave answered OKAY, otherwise ERROR and no effect.
-    // A write that a fabric reset cut short is never closed: it stays possible,
-    // not required, until a later write is answered, which closes every earlier one.
-    function void close_write(int id, bit performed);
+    // An access that a fabric reset cut short is never closed: it stays possible,
+    // not required, until a later one is answered, which closes every earlier one.
+    function void close_access(int id, bit performed);
       mdf_model kept [$];
-      write_t open [$];
+      access_t open [$];
       foreach (models[i]) begin
-        if (performed ? (models[i].last_write >= id) : (models[i].last_write != id))
+        if (performed ? (models[i].last_access >= id) : (models[i].last_access != id))
           kept.push_back(models[i]);
       end
       models = kept;
-      foreach (writes[i]) begin
-        if (writes[i].id > id || (!performed && writes[i].id < id))
-          open.push_back(writes[i]);
+      foreach (accesses[i]) begin
+        if (accesses[i].id > id || (!performed && accesses[i].id < id))
+          open.push_back(accesses[i]);
       end
-      writes = open;
+      accesses = open;
+    endfunction
+
+    // a counter read answered OKAY; returns 1 when some model that performed it
+    // read this value
+    function bit close_counter_read(int id, bit [31:0] value, output string expected);
+      mdf_model kept [$];
+      mdf_model performed [$];
+      bit [31:0] seen [$];
+      foreach (models[i]) begin
+        if (models[i].last_access == id) begin
+          performed.push_back(models[i]);
+          if (models[i].read_value == value)
+            kept.push_back(models[i]);
+        end
+      end
+      expected = "";
+      if (kept.size() == 0) begin
+        foreach (performed[i]) begin
+          bit known = 0;
+          foreach (seen[j])
+            if (seen[j] == performed[i].read_value)
+              known = 1;
+          if (!known) begin
+            seen.push_back(performed[i].read_value);
+            expected = {expected, $sformatf(" %08x", performed[i].read_value)};
+          end
+        end
+        if (performed.size() == 0) begin
+          expected = " (no core edge)";
+          close_access(id, 0);
+          return 0;
+        end
+        kept = performed;
+      end
+      models = kept;
+      close_access(id, 1);
+      return expected == "";
     endfunction
 
     function void open_read(bit [15:0] addr);
@@ -697,10 +772,10 @@ package mdf_model_pkg;
     function void core_reset();
       mdf_model fresh = new(models[0].depth);
       fresh.in_reset = 1;
-      fresh.last_write = next_write - 1;
+      fresh.last_access = next_access - 1;
       models.delete();
       models.push_back(fresh);
-      writes.delete();
+      accesses.delete();
       read_open = 0;
       release_open = 0;
     endfunction
@@ -727,18 +802,18 @@ package mdf_model_pkg;
         if (release_open && model.in_reset) begin
           mdf_model released = model.copy();
           released.in_reset = 0;
-          released.step(src, 0, '0, '0);
+          released.step(src, 0, 0, '0, '0);
           next.push_back(released);
         end
-        foreach (writes[k]) begin
-          if (writes[k].id > model.last_write && !model.in_reset) begin
-            mdf_model written = model.copy();
-            written.last_write = writes[k].id;
-            written.step(src, 1, writes[k].addr, writes[k].data);
-            next.push_back(written);
+        foreach (accesses[k]) begin
+          if (accesses[k].id > model.last_access && !model.in_reset) begin
+            mdf_model performed = model.copy();
+            performed.last_access = accesses[k].id;
+            performed.step(src, 1, accesses[k].write, accesses[k].addr, accesses[k].data);
+            next.push_back(performed);
           end
         end
-        model.step(src, 0, '0, '0);
+        model.step(src, 0, 0, '0, '0);
         next.push_back(model);
       end
       models = next;

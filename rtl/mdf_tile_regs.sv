@@ -81,8 +81,8 @@ module mdf_tile_regs (
     assign mask_write[4*p + 1] = port_write[p] & (register == PORT_MASK1);
     assign mask_write[4*p + 2] = port_write[p] & (register == PORT_MASK2);
     assign mask_write[4*p + 3] = port_write[p] & (register == PORT_MASK3);
-    assign forwarded_clear[p] = port_write[p] & (register == PORT_FORWARDED);
-    assign cut_clear[p] = port_write[p] & (register == PORT_CUT);
+    assign forwarded_clear[p] = access & (port == 3'(p)) & (register == PORT_FORWARDED);
+    assign cut_clear[p] = access & (port == 3'(p)) & (register == PORT_CUT);
 
     // port configuration as written
     logic        config_clk;

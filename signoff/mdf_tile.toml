@@ -40,7 +40,8 @@ input_ns = [0.04, 0.55]
 
 [[timing.port]]
 name = ["egr_*"]
-output_ns = [0.01, 0.37]
+# the egress budget derived in the specification (Timing budgets)
+output_ns = [0.01, 0.5152]
 
 [[timing.port]]
 name = ["reg_rdata*"]

@@ -260,6 +260,8 @@ module mdf_tb;
   bit [15:0]    traffic_lanes;
   bit           single_words_on;
   bit [31:0]    single_words_destination;
+  bit           back_to_back_on;
+  bit           counting_on;
 
   // egress frame rebuild
   bit           port_inside [PORTS];
@@ -292,12 +294,15 @@ module mdf_tb;
     bit [31:0] wdata;
     bit        track;
     bit        now;
+    bit        pipelined;
   } bus_request_t;
 
   bus_request_t bus_queue [$];
   int           bus_issued;
   int           bus_done;
   realtime      bus_free_ns;
+  bit           next_driven;
+  event         next_address;
   int           bus_results [int];
   bit [31:0]    bus_read_data [int];
 
@@ -309,13 +314,14 @@ module mdf_tb;
   bit           access_closed;
   bit           access_is_write;
   bit           access_mapped;
+  bit           access_acts;
   bit [15:0]    access_addr;
   bit [31:0]    access_data;
   realtime      access_open_ns;
   realtime      access_end_ns;
   int           access_result;
   bit [31:0]    access_rdata;
-  int           access_write_id;
+  int           access_id;
   int           access_epoch;
 
   // core reset as the checker sees it
@@ -331,6 +337,19 @@ module mdf_tb;
   int           release_edges;
   bit           settle_idle [PORTS];
 
+  // bridge request timing as the ports show it
+  realtime      hclk_rises [$];
+  realtime      core_rises [$];
+  bit           slave_ready;
+  bit           slave_resp;
+  bit           answer_pending;
+  realtime      okay_edge_ns;
+  realtime      address_edge_ns;
+  realtime      address_okay_ns;
+  bit           address_accepted;
+  bit           hresetn_sampled_low;
+  realtime      hresetn_low_ns;
+
   // Every variable is set here, because gate-level runs fill the bench's own
   // state with random values or all ones before time 0.
   function automatic void clear_state();
@@ -344,6 +363,8 @@ module mdf_tb;
     traffic_lanes = '0;
     single_words_on = 0;
     single_words_destination = '0;
+    back_to_back_on = 0;
+    counting_on = 0;
     for (int l = 0; l < LANES; l++) begin
       driven[l] = '0;
       last_start_edge[l] = 0;
@@ -372,6 +393,7 @@ module mdf_tb;
     bus_issued = 0;
     bus_done = 0;
     bus_free_ns = -1.0;
+    next_driven = 0;
     data_phase = 0;
     access_busy = 0;
     access_tracked = 0;
@@ -379,13 +401,14 @@ module mdf_tb;
     access_closed = 0;
     access_is_write = 0;
     access_mapped = 0;
+    access_acts = 0;
     access_addr = '0;
     access_data = '0;
     access_open_ns = 0.0;
     access_end_ns = 0.0;
     access_result = OKAY;
     access_rdata = '0;
-    access_write_id = 0;
+    access_id = 0;
     access_epoch = 0;
     reset_epoch = 0;
     fall_pending = 0;
@@ -399,6 +422,17 @@ module mdf_tb;
     release_edges = 0;
     hold_ready_low = 0;
     core_clock_on = 1;
+    hclk_rises.delete();
+    core_rises.delete();
+    slave_ready = 1;
+    slave_resp = 0;
+    answer_pending = 0;
+    okay_edge_ns = -1.0;
+    address_edge_ns = -1.0;
+    address_okay_ns = -1.0;
+    address_accepted = 0;
+    hresetn_sampled_low = 0;
+    hresetn_low_ns = -1.0;
   endfunction
 
   // utilities
@@ -481,6 +515,34 @@ module mdf_tb;
     end
   endtask
 
+  // frames back to back on every lane until back_to_back_on drops: runts on
+  // every fourth lane, 11 words (decided on the end word) on the next, and 18
+  // words, the shortest IPv4 frame, on the others
+  task automatic back_to_back_generator(bit [31:0] base);
+    while (back_to_back_on) begin
+      for (int l = 0; l < LANES; l++) begin
+        while (source.queue[l].size() < 40) begin
+          int length = VIRUS_FRAME;
+          if (l % 4 == 3)
+            length = 1 + pick(4);
+          else if (l % 4 == 2)
+            length = 11;
+          source.frame(l, length, 16'h0800, base + 32'(pick(128)));
+        end
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic start_back_to_back(bit [31:0] base);
+    if (!back_to_back_on) begin
+      back_to_back_on = 1;
+      fork
+        back_to_back_generator(base);
+      join_none
+    end
+  endtask
+
   task automatic wait_cycles(int cycles);
     repeat (cycles)
       @(negedge core_clk);
@@ -549,23 +611,28 @@ module mdf_tb;
     if (!access_busy)
       return;
     if (access_tracked && access_epoch == reset_epoch) begin
-      if (!access_opened && access_result == LOST && access_is_write && access_mapped) begin
+      if (!access_opened && access_result == LOST && access_acts) begin
         // cut short by hresetn before it could reach the core side: it may
         // still be performed later, whole
-        void'(predictor.open_write(access_addr, access_data));
+        void'(predictor.open_access(access_is_write, access_addr, access_data));
       end else if (!access_opened) begin
         if (access_result == OKAY)
           fail($sformatf("%s %04x answered OKAY with no core_clk edge in between",
                          access_is_write ? "write" : "read", access_addr));
-      end else if (access_is_write) begin
-        if (access_mapped && access_result != LOST)
-          predictor.close_write(access_write_id, access_result == OKAY);
-      end else if (access_result == OKAY) begin
-        if (!predictor.close_read(access_rdata, expected))
+      end else if (access_acts) begin
+        if (access_is_write || access_result != OKAY) begin
+          if (access_result != LOST)
+            predictor.close_access(access_id, access_result == OKAY);
+        end else if (!predictor.close_counter_read(access_id, access_rdata, expected)) begin
           fail($sformatf("read %04x gave %08x, expected one of%s", access_addr, access_rdata,
                          expected));
-      end else begin
-        predictor.drop_read();
+        end
+      end else if (!access_is_write) begin
+        if (access_result != OKAY)
+          predictor.drop_read();
+        else if (!predictor.close_read(access_rdata, expected))
+          fail($sformatf("read %04x gave %08x, expected one of%s", access_addr, access_rdata,
+                         expected));
       end
     end
     access_busy = 0;
@@ -576,10 +643,10 @@ module mdf_tb;
       return;
     if (!access_opened && edge_ns > access_open_ns && access_epoch == reset_epoch) begin
       access_opened = 1;
-      if (!access_is_write)
+      if (access_acts)
+        access_id = predictor.open_access(access_is_write, access_addr, access_data);
+      else if (!access_is_write)
         predictor.open_read(access_addr);
-      else if (access_mapped)
-        access_write_id = predictor.open_write(access_addr, access_data);
     end
     if (access_closed && edge_ns > access_end_ns)
       finish_access();
@@ -792,17 +859,7 @@ module mdf_tb;
     ahb_prot = 4'(pick(16));
   endtask
 
-  // starts at an hclk falling edge with the address phase; returns OKAY, ERROR
-  // or LOST (not accepted, or cut short by hresetn)
-  task automatic bus_transfer(input bit write, input bit [15:0] addr, input bit [2:0] size,
-                              input bit [31:0] wdata, input bit track, output int result,
-                              output bit [31:0] rdata);
-    int waits = 0;
-    int kind;
-    int port;
-    int index;
-
-    rdata = '0;
+  function automatic void drive_address(bit write, bit [15:0] addr, bit [2:0] size);
     ahb_sel = 1;
     ahb_trans = (pick(4) == 0) ? 2'b11 : 2'b10;
     ahb_addr = addr;
@@ -810,9 +867,38 @@ module mdf_tb;
     ahb_size = size;
     ahb_burst = 3'(pick(8));
     ahb_prot = 4'(pick(16));
-    @(posedge hclk);
+  endfunction
+
+  // a request queued as pipelined gets its address phase in the last cycle of
+  // the transfer before it, as AHB-Lite allows
+  function automatic bit drive_next();
+    if (bus_queue.size() == 0 || !bus_queue[0].pipelined)
+      return 0;
+    drive_address(bus_queue[0].write, bus_queue[0].addr, bus_queue[0].size);
+    -> next_address;
+    return 1;
+  endfunction
+
+  // starts at an hclk falling edge with the address phase, or just after the
+  // rising edge that samples it when the transfer before drove it (driven);
+  // returns OKAY, ERROR or LOST (not accepted, or cut short by hresetn)
+  task automatic bus_transfer(input bit write, input bit [15:0] addr, input bit [2:0] size,
+                              input bit [31:0] wdata, input bit track, input bit driven,
+                              output int result, output bit [31:0] rdata);
+    int waits = 0;
+    int kind;
+    int port;
+    int index;
+    bit follow = 0;
+
+    rdata = '0;
+    if (!driven) begin
+      drive_address(write, addr, size);
+      @(posedge hclk);
+    end
     if (!hresetn || !ahb_ready) begin
       result = LOST;
+      data_phase = 0;
       @(negedge hclk);
       drive_bus_idle();
       return;
@@ -826,6 +912,7 @@ module mdf_tb;
     access_is_write = write;
     kind = decode(addr, port, index);
     access_mapped = (kind != REG_NONE) && (size == 3'd2);
+    access_acts = access_mapped && (write || mdf_predictor::clears_on_read(addr));
     access_addr = addr;
     access_data = wdata;
     // the core side sees a request two core_clk edges after it is raised at the
@@ -846,6 +933,7 @@ module mdf_tb;
         rdata = ahb_rdata;
         if (write && rdata != 0)
           fail($sformatf("write %04x: read data %08x with OKAY", addr, rdata));
+        follow = drive_next();
         break;
       end
       if (ahb_resp) begin
@@ -861,6 +949,7 @@ module mdf_tb;
         if (!ahb_readyout || !ahb_resp)
           fail($sformatf("access %04x: ERROR not finished in its second cycle", addr));
         result = ERROR;
+        follow = drive_next();
         break;
       end
       if (ahb_rdata != 0)
@@ -875,11 +964,21 @@ module mdf_tb;
     end
 
     @(posedge hclk);
-    data_phase = 0;
     access_closed = 1;
     access_end_ns = $realtime;
     access_result = result;
     access_rdata = rdata;
+
+    // The next transfer's address phase ends at this edge. This access was
+    // performed several core_clk edges before its answer, so it is closed now
+    // and the next one takes the tracker.
+    if (follow) begin
+      finish_access();
+      next_driven = 1;
+      return;
+    end
+
+    data_phase = 0;
     if (result != OKAY || !access_tracked)
       finish_access();
     while (access_busy)
@@ -895,12 +994,15 @@ module mdf_tb;
       bus_request_t request;
       int result;
       bit [31:0] rdata;
+      bit driven;
       wait (bus_queue.size() != 0);
       request = bus_queue.pop_front();
-      if (!request.now && $realtime != bus_free_ns)
+      if (!next_driven && !request.now && $realtime != bus_free_ns)
         @(negedge hclk);
+      driven = next_driven;
+      next_driven = 0;
       bus_transfer(request.write, request.addr, request.size, request.wdata, request.track,
-                   result, rdata);
+                   driven, result, rdata);
       bus_free_ns = $realtime;
       bus_results[bus_done + 1] = result;
       bus_read_data[bus_done + 1] = rdata;
@@ -920,6 +1022,7 @@ module mdf_tb;
     request.wdata = wdata;
     request.track = track;
     request.now = now;
+    request.pipelined = 0;
     bus_queue.push_back(request);
     bus_issued++;
     ticket = bus_issued;
@@ -928,6 +1031,56 @@ module mdf_tb;
     rdata = bus_read_data[ticket];
     bus_results.delete(ticket);
     bus_read_data.delete(ticket);
+  endtask
+
+  // two tracked accesses, the second a word access with its address phase in the
+  // last cycle of the first
+  task automatic access_pair(input bit first_write, input bit [15:0] first_addr,
+                             input bit [2:0] first_size, input bit [31:0] first_wdata,
+                             input bit second_write, input bit [15:0] second_addr,
+                             input bit [31:0] second_wdata, output int first_result,
+                             output bit [31:0] first_rdata, output int second_result,
+                             output bit [31:0] second_rdata);
+    bus_request_t request;
+    int ticket;
+    request.size = first_size;
+    request.track = 1;
+    request.now = 0;
+    request.write = first_write;
+    request.addr = first_addr;
+    request.wdata = first_wdata;
+    request.pipelined = 0;
+    bus_queue.push_back(request);
+    request.size = 3'd2;
+    request.write = second_write;
+    request.addr = second_addr;
+    request.wdata = second_wdata;
+    request.pipelined = 1;
+    bus_queue.push_back(request);
+    bus_issued += 2;
+    ticket = bus_issued - 1;
+    wait (bus_done >= ticket + 1);
+    first_result = bus_results[ticket];
+    first_rdata = bus_read_data[ticket];
+    second_result = bus_results[ticket + 1];
+    second_rdata = bus_read_data[ticket + 1];
+    for (int k = 0; k < 2; k++) begin
+      bus_results.delete(ticket + k);
+      bus_read_data.delete(ticket + k);
+    end
+  endtask
+
+  task automatic reg_pair(input bit first_write, input bit [15:0] first_addr,
+                          input bit second_write, input bit [15:0] second_addr,
+                          output bit [31:0] first_rdata, output bit [31:0] second_rdata);
+    int first_result;
+    int second_result;
+    access_pair(first_write, first_addr, 3'd2, random32(), second_write, second_addr, random32(),
+                first_result, first_rdata, second_result, second_rdata);
+    if (first_result != OKAY || second_result != OKAY)
+      fail($sformatf("%s %04x and %s %04x back to back answered %s and %s",
+                     first_write ? "write" : "read", first_addr, second_write ? "write" : "read",
+                     second_addr, result_name(first_result), result_name(second_result)));
   endtask
 
   task automatic access(input bit write, input bit [15:0] addr, input bit [2:0] size,
@@ -1315,9 +1468,9 @@ module mdf_tb;
 
     read_counters();
     for (int p = 0; p < PORTS; p++)
-      if (delivered[p] != int'(predictor.lead().forwarded[p]))
+      if (delivered[p] != int'(predictor.lead().forwarded_frames[p]))
         fail($sformatf("port %0d: %0d frames rebuilt from the bit stream, %0d forwarded", p,
-                       delivered[p], predictor.lead().forwarded[p]));
+                       delivered[p], predictor.lead().forwarded_frames[p]));
   endtask
 
   task automatic test_reconfig();
@@ -2021,6 +2174,762 @@ module mdf_tb;
     read_counters();
   endtask
 
+  // A read clears its counter, so the values read while every lane runs at full
+  // rate, and a last read once the lanes are quiet, must add up to the frames
+  // that the model counted on each port.
+  task automatic test_read_clear();
+    bit [31:0] base = 32'hE0A0_0000;
+    bit [31:0] data;
+    bit [15:0] others [$];
+    bit [31:0] forwarded_sum [PORTS];
+    bit [31:0] cut_sum [PORTS];
+    bit [31:0] forwarded_start [PORTS];
+    bit [31:0] cut_start [PORTS];
+    longint    forwarded_total;
+    longint    cut_total;
+    int        counter_reads;
+    realtime   started_ns;
+
+    enable_everything(base, 0);
+    for (int r = 0; r < 4; r++)
+      others.push_back(16'(4 * r));
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < 6; r++)
+        others.push_back(port_address(p, 4 * r));
+
+    note("a first read clears every counter while the lanes are idle");
+    read_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      forwarded_sum[p] = '0;
+      cut_sum[p] = '0;
+      forwarded_start[p] = predictor.lead().forwarded_frames[p];
+      cut_start[p] = predictor.lead().cut_frames[p];
+    end
+
+    // Each counter is read three times or more, each other register once, and
+    // every sixteenth step adds a byte or halfword read and an unaligned read
+    // of the counter, which are refused.
+    note("counters read again and again at full rate, other registers in between");
+    start_back_to_back(base);
+    wait_cycles(40);
+    started_ns = $realtime;
+    counter_reads = 0;
+    foreach (others[k]) begin
+      int counter = (k * 53) % (2 * PORTS);
+      int port = counter / 2;
+      bit [15:0] addr = port_address(port, 24 + 4 * (counter % 2));
+      reg_read(addr, data);
+      if (counter % 2 == 0)
+        forwarded_sum[port] += data;
+      else
+        cut_sum[port] += data;
+      counter_reads++;
+      reg_read(others[k], data);
+      if (k % 16 == 5) begin
+        expect_error(0, addr, 3'(k % 2), 0);
+        expect_error(0, addr | 16'(1 + k % 3), 3'd2, 0);
+      end
+    end
+
+    note("a last read once the lanes are quiet");
+    back_to_back_on = 0;
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_address(p, 24), data);
+      forwarded_sum[p] += data;
+      reg_read(port_address(p, 28), data);
+      cut_sum[p] += data;
+    end
+    counter_reads += 2 * PORTS;
+
+    forwarded_total = 0;
+    cut_total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] forwarded = predictor.lead().forwarded_frames[p] - forwarded_start[p];
+      bit [31:0] cut = predictor.lead().cut_frames[p] - cut_start[p];
+      if (forwarded_sum[p] != forwarded || cut_sum[p] != cut)
+        fail($sformatf("port %0d: reads add up to %0d forwarded and %0d cut, counted %0d and %0d",
+                       p, forwarded_sum[p], cut_sum[p], forwarded, cut));
+      if (forwarded + cut == 0)
+        fail($sformatf("port %0d counted no frame", p));
+      forwarded_total += longint'(forwarded);
+      cut_total += longint'(cut);
+    end
+    $display("read_clear: %0d counter reads in %0.0f ns, %0d frames forwarded and %0d cut",
+             counter_reads, $realtime - started_ns, forwarded_total, cut_total);
+
+    // A read whose request was raised before hresetn fell is still performed,
+    // and its value is lost, so the model keeps it possible until the next read.
+    // The ports read here take 18-word frames, so that few of the edges at
+    // which it may have been performed leave different counts.
+    note("counter reads cut short by hresetn at every phase");
+    start_back_to_back(base);
+    for (int trial = 0; trial < 10; trial++) begin
+      bit [15:0] addr = port_address((20 * trial + trial % 2) % PORTS, 24 + 4 * (trial / 2 % 2));
+      fork
+        begin
+          int lost;
+          bit [31:0] ignored;
+          @(negedge hclk);
+          ahb_transfer(0, addr, 3'd2, 0, 1, lost, ignored);
+        end
+        begin
+          repeat (1 + trial)
+            @(negedge hclk);
+          hresetn = 0;
+        end
+      join
+      @(negedge hclk);
+      hresetn = 1;
+      reg_read(addr, data);
+    end
+    back_to_back_on = 0;
+    wait_quiet();
+    read_counters();
+  endtask
+
+  // Even lanes carry 11-word frames back to back, decided on their end word, and
+  // odd lanes one-word frames back to back. A port on an odd lane then counts a
+  // cut frame at every edge, and one on an even lane with groups 0 to 31 passing
+  // a forwarded frame at every eleventh edge.
+  task automatic counting_generator(bit [31:0] base);
+    while (counting_on) begin
+      for (int l = 0; l < LANES; l++)
+        while (source.queue[l].size() < 24)
+          source.frame(l, (l % 2 == 0) ? 11 : 1, 16'h0800, base + 32'(pick(32)));
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic start_counting(bit [31:0] base);
+    if (!counting_on) begin
+      counting_on = 1;
+      fork
+        counting_generator(base);
+      join_none
+    end
+  endtask
+
+  task automatic stop_counting();
+    counting_on = 0;
+    wait_quiet();
+  endtask
+
+  task automatic setup_counting(bit [31:0] base, int ports [$]);
+    reg_write(16'h0004, base);
+    foreach (ports[i]) begin
+      reg_write(port_address(ports[i], 8), 32'hFFFF_FFFF);
+      set_port(ports[i], 1, ports[i] % LANES, 0, 0);
+    end
+    reg_write(16'h0008, 32'h0000_FFFF);
+  endtask
+
+  // two ports a tile, one on an even and one on an odd lane
+  function automatic void counting_ports(ref int ports [$]);
+    ports.delete();
+    for (int tile = 0; tile < 8; tile++) begin
+      ports.push_back(8 * tile + tile % 8);
+      ports.push_back(8 * tile + (tile + 3) % 8);
+    end
+  endfunction
+
+  // the counter that counts on a port of the counting traffic
+  function automatic bit [15:0] busy_counter(int port);
+    return port_address(port, (port % 2 == 1) ? 28 : 24);
+  endfunction
+
+  function automatic bit [31:0] counted(int port, bit cut_counter);
+    mdf_model model = predictor.lead();
+    return cut_counter ? model.cut_frames[port] : model.forwarded_frames[port];
+  endfunction
+
+  // the counter's value when every model agrees on it, else 0
+  function automatic bit [31:0] held_value(int port, bit cut_counter);
+    bit [31:0] value [$];
+    foreach (predictor.models[i])
+      value.push_back(cut_counter ? predictor.models[i].cut[port]
+                                  : predictor.models[i].forwarded[port]);
+    foreach (value[i])
+      if (value[i] != value[0])
+        return 0;
+    return value[0];
+  endfunction
+
+  // reads of both counters of the ports, added to the sums
+  task automatic read_and_add(int ports [$], ref bit [31:0] sums [PORTS][2]);
+    bit [31:0] data;
+    foreach (ports[i])
+      for (int c = 0; c < 2; c++) begin
+        reg_read(port_address(ports[i], 24 + 4 * c), data);
+        sums[ports[i]][c] += data;
+      end
+  endtask
+
+  function automatic void start_sums(int ports [$], ref bit [31:0] sums [PORTS][2],
+                                     ref bit [31:0] starts [PORTS][2]);
+    foreach (ports[i])
+      for (int c = 0; c < 2; c++) begin
+        sums[ports[i]][c] = '0;
+        starts[ports[i]][c] = counted(ports[i], c[0]);
+      end
+  endfunction
+
+  function automatic void check_sums(string what, int ports [$], bit [31:0] sums [PORTS][2],
+                                     bit [31:0] starts [PORTS][2]);
+    string names [2] = '{"forwarded", "cut"};
+    foreach (ports[i])
+      for (int c = 0; c < 2; c++) begin
+        bit [31:0] frames = counted(ports[i], c[0]) - starts[ports[i]][c];
+        if (sums[ports[i]][c] != frames)
+          fail($sformatf("%s: port %0d %s reads add up to %0d, counted %0d", what, ports[i],
+                         names[c], sums[ports[i]][c], frames));
+        else if (ports[i] % 2 == c && frames == 0)
+          fail($sformatf("%s: port %0d counted no frame", what, ports[i]));
+      end
+  endfunction
+
+  // A read performed at an edge at which its counter counts returns the count
+  // before that edge and leaves the counter at 1. Ports on odd lanes count at
+  // every edge, so every read of their PORT_CUT falls on such an edge, and a
+  // counter left at 0 would lose one frame a read.
+  task automatic test_read_clear_same_edge();
+    bit [31:0] base = 32'hE0B0_0000;
+    bit [31:0] data;
+    int ports [$];
+    bit [31:0] sums [PORTS][2];
+    bit [31:0] starts [PORTS][2];
+
+    counting_ports(ports);
+    setup_counting(base, ports);
+    read_and_add(ports, sums);
+    start_sums(ports, sums, starts);
+    start_counting(base);
+    wait_cycles(30);
+
+    for (int round = 0; round < 6; round++)
+      foreach (ports[i]) begin
+        int port = ports[(i * 7 + round * 3) % ports.size()];
+        reg_read(busy_counter(port), data);
+        sums[port][port % 2] += data;
+        if (port % 2 == 1 && data == 0)
+          fail($sformatf("port %0d: PORT_CUT read 0 while it counts at every edge", port));
+      end
+
+    stop_counting();
+    read_and_add(ports, sums);
+    check_sums("same edge", ports, sums, starts);
+  endtask
+
+  // Two reads back to back return every frame once. A write clear next to a read
+  // loses only the frames counted between them, which the model follows edge by
+  // edge. Pairs are pipelined (the second address phase in the first answer's
+  // last cycle), and single accesses follow each other with one idle cycle.
+  task automatic test_read_clear_back_to_back();
+    bit [31:0] base = 32'hE0B8_0000;
+    bit [31:0] first;
+    bit [31:0] second;
+    int ports [$];
+    bit [31:0] sums [PORTS][2];
+    bit [31:0] starts [PORTS][2];
+
+    counting_ports(ports);
+    setup_counting(base, ports);
+    read_and_add(ports, sums);
+    start_sums(ports, sums, starts);
+    start_counting(base);
+    wait_cycles(30);
+
+    note("reads back to back");
+    foreach (ports[i]) begin
+      int port = ports[i];
+      bit [15:0] addr = busy_counter(port);
+      reg_pair(0, addr, 0, addr, first, second);
+      sums[port][port % 2] += first + second;
+      reg_read(addr, first);
+      reg_read(addr, second);
+      sums[port][port % 2] += first + second;
+      reg_pair(0, port_address(port, 24), 0, port_address(port, 28), first, second);
+      sums[port][0] += first;
+      sums[port][1] += second;
+    end
+    stop_counting();
+    read_and_add(ports, sums);
+    check_sums("back to back", ports, sums, starts);
+
+    // A write returns no value that tells the model its edge, so write clears go
+    // to the forwarded counters, and each port ends with a read of its counter
+    // standing still. A counter that counts at every edge would leave a model
+    // for each pair of edges of a write and the read after it.
+    note("a read and a write clear back to back, in both orders");
+    foreach (ports[i]) begin
+      bit [15:0] addr = port_address(ports[i], 24);
+      if (ports[i] % 2 == 1)
+        continue;
+      start_counting(base);
+      wait_cycles(12 + i);
+      reg_pair(0, addr, 1, addr, first, second);
+      reg_read(addr, first);
+      reg_pair(1, addr, 0, addr, first, second);
+      reg_read(addr, first);
+      reg_write(addr, random32());
+      reg_read(addr, second);
+      stop_counting();
+      reg_read(addr, first);
+    end
+    read_counters();
+  endtask
+
+  // Accesses answered ERROR, transfers that are not accepted, and reads of other
+  // registers next to a counter read clear nothing, so the counter reads still
+  // add up to every frame counted.
+  task automatic test_read_clear_refused();
+    bit [31:0] base = 32'hE0C8_0000;
+    bit [31:0] data;
+    bit [31:0] first;
+    bit [31:0] second;
+    int result;
+    int second_result;
+    int ports [$];
+    bit [31:0] sums [PORTS][2];
+    bit [31:0] starts [PORTS][2];
+    bit [2:0] sizes [] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    bit [15:0] aliases [] = '{16'h2000, 16'h8000, 16'h0800, 16'h1000, 16'h4000};
+
+    counting_ports(ports);
+    setup_counting(base, ports);
+    read_and_add(ports, sums);
+    start_sums(ports, sums, starts);
+    start_counting(base);
+    wait_cycles(30);
+
+    foreach (ports[i]) begin
+      int port = ports[i];
+      bit [15:0] addr = busy_counter(port);
+
+      note("other sizes, unaligned and unmapped addresses");
+      foreach (sizes[k])
+        if ((k + i) % 2 == 0)
+          expect_error(0, addr, sizes[k], 0);
+        else
+          expect_error(1, addr, sizes[k], random32());
+      for (int offset = 1; offset < 4; offset++)
+        expect_error(offset % 2, addr + 16'(offset), 3'd2, random32());
+      expect_error(i % 2, addr ^ aliases[i % aliases.size()], 3'd2, random32());
+      expect_error(0, addr & 16'h00FF, 3'd2, 0);
+      reg_read(addr, data);
+      sums[port][port % 2] += data;
+
+      note("the other registers of the port, right before a counter read");
+      reg_pair(0, port_address(port, 4 * (i % 6)), 0, addr, first, second);
+      sums[port][port % 2] += second;
+      reg_read(port_address(port, 4 * ((i + 3) % 6)), data);
+
+      note("IDLE and BUSY transfers, an unselected one and one without HREADY");
+      @(negedge hclk);
+      ahb_sel = 1;
+      ahb_trans = 2'b00;
+      ahb_write = i % 2;
+      ahb_addr = addr;
+      ahb_size = 3'd2;
+      @(negedge hclk);
+      ahb_trans = 2'b01;
+      @(negedge hclk);
+      ahb_sel = 0;
+      ahb_trans = 2'b10;
+      @(negedge hclk);
+      drive_bus_idle();
+      @(negedge hclk);
+      hold_ready_low = 1;
+      ahb_transfer(i % 2, addr, 3'd2, random32(), 1, result, data);
+      hold_ready_low = 0;
+      if (result != LOST)
+        fail("transfer accepted while HREADY was low");
+
+      note("an ERROR answer right before a counter read");
+      access_pair(i % 2, addr, 3'(i % 2), random32(), 0, addr, 0, result, first, second_result,
+                  second);
+      if (result != ERROR || second_result != OKAY)
+        fail($sformatf("size %0d access and read of %04x back to back answered %s and %s",
+                       i % 2, addr, result_name(result), result_name(second_result)));
+      sums[port][port % 2] += second;
+    end
+
+    stop_counting();
+    read_and_add(ports, sums);
+    check_sums("refused accesses", ports, sums, starts);
+  endtask
+
+  // A counter read raced by a core reset is answered OKAY with the count at the
+  // edge at which it was performed, or ERROR, and never left without an answer.
+  // Either way the reset clears the counter. Counters count again only from the
+  // reset on, and then every frame is read once.
+  task automatic test_read_clear_core_reset();
+    bit [31:0] base = 32'hE0E0_0000;
+    bit [31:0] data;
+    int ports [$];
+    bit [31:0] sums [PORTS][2];
+    bit [31:0] starts [PORTS][2];
+
+    for (int tile = 0; tile < 8; tile++)
+      ports.push_back(9 * tile);
+
+    for (int trial = 0; trial < 10; trial++) begin
+      int port = ports[trial % ports.size()];
+      bit [15:0] addr = busy_counter(port);
+      bit quiet = trial % 2 == 0;
+      bit long_reset = trial % 4 >= 2;
+      bit stopped = stop_clock != 0 && long_reset;
+      bit [31:0] held;
+      int outcome;
+      int next_outcome;
+      bit [31:0] seen;
+      bit [31:0] next_seen;
+      realtime released_ns;
+
+      setup_counting(base, ports);
+      start_counting(base);
+      wait_cycles(40 + trial);
+      reg_read(addr, data);
+      wait_cycles(20);
+      if (quiet) begin
+        stop_counting();
+        held = held_value(port, port % 2 == 1);
+        if (held == 0)
+          fail($sformatf("port %0d holds no count, or the models disagree on it", port));
+      end
+
+      // The reset falls from the address phase to past the answer. A short one
+      // lasts the four cycles that core_clk must run, and a long one lasts
+      // until the raced read is answered, so that a counter read can follow in
+      // the first hclk cycle after it. With stop_clock, core_clk stops after its
+      // four cycles of a long reset, core_rst_n rises while it is stopped, and
+      // the reset ends when core_clk runs again.
+      next_outcome = LOST;
+      fork
+        begin
+          @(negedge hclk);
+          ahb_transfer(0, addr, 3'd2, 0, 1, outcome, seen);
+        end
+        begin
+          @(negedge hclk);
+          #(1.85 * real'(trial) + 0.3);
+          core_reset_fall();
+          if (!long_reset) begin
+            #(4.0 * period_ns);
+            @(negedge core_clk);
+            core_reset_rise();
+          end else if (stopped) begin
+            wait_cycles(4);
+            core_clock_on = 0;
+            #(12.0);
+            core_reset_rise();
+            #(1.3 + 0.4 * real'(trial % 3));
+            core_clock_on = 1;
+            @(negedge core_clk);
+          end else begin
+            wait_cycles(16);
+            core_reset_rise();
+          end
+          released_ns = $realtime;
+
+          if (long_reset) begin
+            @(negedge hclk);
+            if (access_busy || bus_queue.size() != 0)
+              fail("the raced read is still on the bus when the core reset ends");
+            ahb_transfer(0, addr, 3'd2, 0, 1, next_outcome, next_seen);
+          end
+        end
+      join
+      if (outcome == LOST)
+        fail($sformatf("read of %04x raced by a core reset was never answered", addr));
+      if (quiet && outcome == OKAY && seen != held)
+        fail($sformatf("read of %04x raced by a core reset answered OKAY with %0d, held %0d",
+                       addr, seen, held));
+      if (long_reset && next_outcome == OKAY && next_seen != 0)
+        fail($sformatf("read of %04x in the first cycle after a core reset gave %0d", addr,
+                       next_seen));
+      if (long_reset && next_outcome == LOST)
+        fail($sformatf("read of %04x in the first cycle after a core reset was not answered",
+                       addr));
+
+      note("a counter read as soon as the raced one is answered");
+      ahb_transfer(0, addr, 3'd2, 0, 1, next_outcome, seen);
+      if (next_outcome == OKAY && seen != 0)
+        fail($sformatf("read of %04x right after a core reset gave %0d", addr, seen));
+      wait_core_ready(released_ns);
+      foreach (ports[i])
+        reg_check(busy_counter(ports[i]), 32'h0);
+    end
+
+    note("every frame counted after the last reset is read once");
+    start_sums(ports, sums, starts);
+    setup_counting(base, ports);
+    start_counting(base);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(30);
+      read_and_add(ports, sums);
+    end
+    stop_counting();
+    read_and_add(ports, sums);
+    check_sums("after a core reset", ports, sums, starts);
+  endtask
+
+  // Rising edges of both clocks, the last OKAY and the last address phase, from
+  // which the bench finds the edge at which the bridge raises a request. The
+  // slave's outputs are taken at the falling edge, so that each rising edge sees
+  // the values that it samples.
+  always @(posedge core_clk) begin
+    core_rises.push_back($realtime);
+    if (core_rises.size() > 256)
+      void'(core_rises.pop_front());
+  end
+
+  always @(negedge hclk) begin
+    slave_ready = ahb_readyout;
+    slave_resp = ahb_resp;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rises.push_back($realtime);
+    if (hclk_rises.size() > 256)
+      void'(hclk_rises.pop_front());
+
+    // ahb_readyout rose at the edge before this one
+    if (answer_pending && slave_ready) begin
+      answer_pending = 0;
+      if (!slave_resp)
+        okay_edge_ns = hclk_rises[hclk_rises.size() - 2];
+    end
+
+    if (!hresetn) begin
+      answer_pending = 0;
+      if (!hresetn_sampled_low)
+        hresetn_low_ns = $realtime;
+      hresetn_sampled_low = 1;
+    end else begin
+      hresetn_sampled_low = 0;
+    end
+
+    if (ahb_sel && slave_ready && !hold_ready_low && ahb_trans[1]) begin
+      address_edge_ns = $realtime;
+      address_okay_ns = okay_edge_ns;
+      address_accepted = hresetn;
+      answer_pending = hresetn;
+    end
+  end
+
+  // the count-th rising edge after time_ns, or -1 if it is not in the history
+  function automatic realtime rise_after(ref realtime rises [$], input realtime time_ns,
+                                         input int count);
+    foreach (rises[i])
+      if (rises[i] > time_ns)
+        return (i + count - 1 < rises.size()) ? rises[i + count - 1] : -1.0;
+    return -1.0;
+  endfunction
+
+  // The request falls at the edge at which ahb_readyout rises for the OKAY, the
+  // acknowledge falls at the third core_clk edge after it, and the request of
+  // the next transfer is raised at the third hclk edge after that, or at the
+  // first edge of its data phase if that is later.
+  function automatic realtime request_edge(realtime address_ns, realtime okay_ns);
+    realtime data_edge = rise_after(hclk_rises, address_ns, 1);
+    realtime acknowledge_low;
+    realtime acknowledge_seen_low;
+    if (okay_ns < 0.0)
+      return data_edge;
+    acknowledge_low = rise_after(core_rises, okay_ns, 3);
+    if (acknowledge_low < 0.0)
+      return -1.0;
+    acknowledge_seen_low = rise_after(hclk_rises, acknowledge_low, 3);
+    if (data_edge < 0.0 || acknowledge_seen_low < 0.0)
+      return -1.0;
+    return (acknowledge_seen_low > data_edge) ? acknowledge_seen_low : data_edge;
+  endfunction
+
+  // hclk edges from the one that samples the address phase
+  function automatic int edges_from(realtime address_ns, realtime edge_ns);
+    return int'((edge_ns - address_ns) / (2.0 * HCLK_HALF_NS));
+  endfunction
+
+  // A counter read is performed, and clears the counter, exactly when its
+  // request is raised at an hclk edge before the first one that samples hresetn
+  // low. The request's edge is found from the clock edges and the slave's
+  // answers. The counters hold still, so the next read shows whether the
+  // counter was cleared. hresetn is sampled low first at each edge from the one
+  // that samples the read's address phase (cut in cycle 1) to past its answer
+  // (cycle 8), after an idle bus, after an ordinary access with one idle cycle
+  // between, and with the address phase in the last cycle of an ordinary access.
+  // Two more groups cut in the cycle where the previous acknowledge decides,
+  // cycle 3 after one idle cycle and cycle 4 back to back, with the access before
+  // started at eight phases of core_clk.
+  task automatic test_read_clear_fabric_reset();
+    bit [31:0] base = 32'hE0D8_0000;
+    bit [31:0] data;
+    int ports [$];
+    int misses = 0;
+    int reads [3];
+    int performed_reads [3];
+    int late_reads [3];
+    int late_performed [3];
+    int late_decided [3];
+    string spacing [3] = '{"after an idle bus", "after one idle cycle", "back to back"};
+    string verdict;
+
+    counting_ports(ports);
+    setup_counting(base, ports);
+    for (int gap = 0; gap < 3; gap++) begin
+      reads[gap] = 0;
+      performed_reads[gap] = 0;
+      late_reads[gap] = 0;
+      late_performed[gap] = 0;
+      late_decided[gap] = 0;
+    end
+
+    for (int group = 0; group < 8; group++) begin
+      int gap = (group < 6) ? group / 2 : group - 5;
+      start_counting(base);
+      wait_cycles(60);
+      stop_counting();
+      for (int trial = 0; trial < 8; trial++) begin
+        int port = ports[(2 * trial + group % 2) % ports.size()];
+        bit [15:0] addr = busy_counter(port);
+        int cut_cycle = (group < 6) ? 1 + trial : gap + 2;
+        int settle = (group < 6) ? 0 : trial;
+        bit [31:0] held = held_value(port, port % 2 == 1);
+        realtime address_ns;
+        realtime okay_ns;
+        realtime low_ns;
+        realtime request_ns;
+        bit accepted;
+        bit performed;
+        int result;
+        int outcome;
+        bit [31:0] seen;
+
+        if (held == 0)
+          fail($sformatf("port %0d holds no count, or the models disagree on it", port));
+        repeat (settle)
+          @(negedge hclk);
+        if (gap != 2)
+          reg_read(16'h0000, data);
+        if (gap == 0)
+          repeat (12)
+            @(negedge hclk);
+
+        fork
+          begin
+            if (gap == 2)
+              access_pair(0, 16'h0000, 3'd2, 0, 0, addr, 0, result, data, outcome, seen);
+            else
+              ahb_transfer(0, addr, 3'd2, 0, 1, outcome, seen);
+          end
+          begin
+            if (gap == 2)
+              @(next_address);
+            repeat (cut_cycle - 1)
+              @(negedge hclk);
+            hresetn = 0;
+          end
+        join
+        address_ns = address_edge_ns;
+        okay_ns = address_okay_ns;
+        accepted = address_accepted;
+        low_ns = hresetn_low_ns;
+        if (outcome == OKAY && seen != held)
+          fail($sformatf("read of %04x answered OKAY with %0d, held %0d", addr, seen, held));
+
+        // the next read is in the first cycle after hresetn rises
+        @(negedge hclk);
+        hresetn = 1;
+        ahb_transfer(0, addr, 3'd2, 0, 1, result, data);
+
+        request_ns = request_edge(address_ns, okay_ns);
+        reads[gap]++;
+        if (okay_ns < 0.0 || request_ns < 0.0 || edges_from(address_ns, low_ns) != cut_cycle - 1) begin
+          fail($sformatf("read of %04x cut in cycle %0d: bus or clock edges not seen", addr,
+                         cut_cycle));
+          continue;
+        end
+        performed = accepted && request_ns < low_ns;
+        if (performed)
+          performed_reads[gap]++;
+
+        // raised after the first edge of the data phase
+        if (accepted && edges_from(address_ns, request_ns) > 1) begin
+          late_reads[gap]++;
+          if (performed)
+            late_performed[gap]++;
+          else if (edges_from(address_ns, low_ns) > 1)
+            late_decided[gap]++;
+        end
+        if (!accepted)
+          verdict = "not accepted";
+        else
+          verdict = $sformatf("request at edge +%0d", edges_from(address_ns, request_ns));
+        if (performed)
+          verdict = {verdict, ", performed"};
+        else
+          verdict = {verdict, ", not performed"};
+        $display("read_clear_fabric_reset: %04x %s, hresetn low at edge +%0d, %s", addr,
+                 spacing[gap], cut_cycle - 1, verdict);
+
+        if (result != OKAY)
+          fail($sformatf("read of %04x in the first cycle after hresetn answered %s", addr,
+                         result_name(result)));
+        else if (data != (performed ? 32'h0 : held)) begin
+          misses++;
+          if (performed)
+            verdict = "expected 0, performed";
+          else
+            verdict = $sformatf("expected %0d, never performed", held);
+          fail($sformatf("read of %04x cut by hresetn in cycle %0d %s: next read gives %0d, %s",
+                         addr, cut_cycle, spacing[gap], data, verdict));
+        end
+      end
+    end
+
+    // per spacing
+    for (int gap = 0; gap < 3; gap++) begin
+      verdict = $sformatf("%s, %0d of %0d cut reads performed", spacing[gap],
+                          performed_reads[gap], reads[gap]);
+      verdict = {verdict, $sformatf(", %0d requests raised after the first data phase edge",
+                                    late_reads[gap])};
+      verdict = {verdict, $sformatf(", %0d of them performed and %0d not performed only because",
+                                    late_performed[gap], late_decided[gap])};
+      $display("read_clear_fabric_reset: %s of that", verdict);
+    end
+    for (int gap = 1; gap < 3; gap++)
+      if (late_performed[gap] == 0 || late_decided[gap] == 0)
+        fail($sformatf("%s, no late request fell on each side of the reset edge", spacing[gap]));
+    if (misses != 0)
+      $display("read_clear_fabric_reset: %0d of %0d cut reads did not end as specified", misses,
+               reads[0] + reads[1] + reads[2]);
+    read_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "filter": test_filter();
+      "runts": test_runts();
+      "bit_slip": test_bit_slip();
+      "reconfig": test_reconfig();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "lost_end": test_lost_end();
+      "bridge_race": test_bridge_race();
+      "random": test_random();
+      "read_clear": test_read_clear();
+      "read_clear_same_edge": test_read_clear_same_edge();
+      "read_clear_back_to_back": test_read_clear_back_to_back();
+      "read_clear_refused": test_read_clear_refused();
+      "read_clear_core_reset": test_read_clear_core_reset();
+      "read_clear_fabric_reset": test_read_clear_fabric_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run control
 
   task automatic run_core_clock();
@@ -2052,6 +2961,8 @@ module mdf_tb;
   initial begin
     int period_ps;
     real limit_ns;
+    string tests [$];
+    int first;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2084,7 +2995,17 @@ module mdf_tb;
     ahb_sel = 0;
     ahb_wdata = '0;
 
-    limit_ns = (test_name == "workload") ? 80000.0 : 60000.0;
+    // a run may name several tests, which run one after the other
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    limit_ns = 0.0;
+    foreach (tests[i])
+      limit_ns += (tests[i] == "workload") ? 80000.0 : 60000.0;
     fork
       run_core_clock();
       run_hclk();
@@ -2093,20 +3014,8 @@ module mdf_tb;
     join_none
 
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "filter": test_filter();
-      "runts": test_runts();
-      "bit_slip": test_bit_slip();
-      "reconfig": test_reconfig();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "lost_end": test_lost_end();
-      "bridge_race": test_bridge_race();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      run_test(tests[i]);
     finish_run();
   end
 

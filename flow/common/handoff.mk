@@ -12,6 +12,9 @@ HANDOFF_MODES = func shift
 # constraints that a change adds after a level's own, as its sign-off reads them
 HANDOFF_SDC_EXTRA_mdf_tile ?=
 HANDOFF_SDC_EXTRA_mdf_top ?=
+# levels whose layout carries spare cells, each of which gets a spare list held against its final
+# database; the present layout carries none (the ECO stage that adds them lies outside the build)
+HANDOFF_SPARES ?=
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: handoff-views handoff-manifest handoff-run-name handoff-readback handoff-selftest
@@ -26,7 +29,7 @@ handoff-run-name:
 # so that it reads outside the checkout and without the sign-off tool.
 define handoff_level
 HANDOFF_FILES += $(addprefix $(1)/$(1),.gds .lef .v .pg.v $(HANDOFF_ROLES:%=_%.lib) \
-  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) .spares.txt)
+  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) $(if $(filter $(1),$(HANDOFF_SPARES)),.spares.txt))
 
 $(HANDOFF_OUT)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/6_final.gds | handoff-run-name
 	@mkdir -p $$(@D)
@@ -105,7 +108,8 @@ handoff-manifest: | handoff-run-name
 # level's final database. Every step runs, and any failure, or a step that gives no result,
 # fails the whole.
 HANDOFF_STEPS = $(foreach level,$(HANDOFF_LEVELS),$(level):views:- $(level):supply:- \
-  $(HANDOFF_CORNERS:%=$(level):netlist:%) $(HANDOFF_MODES:%=$(level):sdc:%) $(level):spares:-)
+  $(HANDOFF_CORNERS:%=$(level):netlist:%) $(HANDOFF_MODES:%=$(level):sdc:%) \
+  $(if $(filter $(level),$(HANDOFF_SPARES)),$(level):spares:-))
 
 handoff-readback:
 	@mkdir -p $(HANDOFF_CHECKS)/logs
@@ -190,15 +194,19 @@ handoff-selftest:
 	rm $$dir/mdf_tile/mdf_tile.pg.v; \
 	expect_fail handoff_no_supply_netlist "^FAIL supply mdf_tile: missing mdf_tile/mdf_tile.pg.v" \
 	  readback $$dir mdf_tile supply -; \
-	dir=$$(case_dir handoff_spare_moved); \
-	rm $$dir/mdf_tile/mdf_tile.spares.txt; \
-	awk 'NR == FNR { x[$$1] = $$2; y[$$1] = $$3; next } ($$1 in x) { $$3 = x[$$1]; $$4 = y[$$1] } { print }' \
-	  tests/cases/handoff_spare_moved.txt $(HANDOFF_OUT)/mdf_tile/mdf_tile.spares.txt > $$dir/mdf_tile/mdf_tile.spares.txt; \
-	expect_fail handoff_spare_moved "^FAIL spares mdf_tile: .*spare_0_0_INVx1 listed as INVx1_ASAP7_75t_L at 1.026 1.08 " \
-	  readback $$dir mdf_tile spares -; \
-	dir=$$(case_dir handoff_spare_missing); \
-	rm $$dir/mdf_top/mdf_top.spares.txt; \
-	grep -v "^spare_0_0_SDFHx1 " $(HANDOFF_OUT)/mdf_top/mdf_top.spares.txt > $$dir/mdf_top/mdf_top.spares.txt; \
-	expect_fail handoff_spare_missing "^FAIL spares mdf_top: .*spare_0_0_SDFHx1 of the database is missing from the list" \
-	  readback $$dir mdf_top spares -; \
+	if [ -n "$(filter mdf_tile,$(HANDOFF_SPARES))" ]; then \
+	  dir=$$(case_dir handoff_spare_moved); \
+	  rm $$dir/mdf_tile/mdf_tile.spares.txt; \
+	  awk 'NR == FNR { x[$$1] = $$2; y[$$1] = $$3; next } ($$1 in x) { $$3 = x[$$1]; $$4 = y[$$1] } { print }' \
+	    tests/cases/handoff_spare_moved.txt $(HANDOFF_OUT)/mdf_tile/mdf_tile.spares.txt > $$dir/mdf_tile/mdf_tile.spares.txt; \
+	  expect_fail handoff_spare_moved "^FAIL spares mdf_tile: .*spare_0_0_INVx1 listed as INVx1_ASAP7_75t_L at 1.026 1.08 " \
+	    readback $$dir mdf_tile spares -; \
+	fi; \
+	if [ -n "$(filter mdf_top,$(HANDOFF_SPARES))" ]; then \
+	  dir=$$(case_dir handoff_spare_missing); \
+	  rm $$dir/mdf_top/mdf_top.spares.txt; \
+	  grep -v "^spare_0_0_SDFHx1 " $(HANDOFF_OUT)/mdf_top/mdf_top.spares.txt > $$dir/mdf_top/mdf_top.spares.txt; \
+	  expect_fail handoff_spare_missing "^FAIL spares mdf_top: .*spare_0_0_SDFHx1 of the database is missing from the list" \
+	    readback $$dir mdf_top spares -; \
+	fi; \
 	exit $$failed
