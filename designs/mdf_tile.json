@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=filter",
+      "+test=filter,enable_new_lane",
       "+test=runts,read_clear_same_edge",
       "+test=bit_slip,read_clear_refused",
       "+test=reconfig",
@@ -44,7 +44,7 @@
       "+test=core_reset,read_clear_core_reset +stop_clock=1",
       "+test=fabric_reset,read_clear_fabric_reset",
       "+test=lost_end,read_clear_back_to_back",
-      "+test=bridge_race",
+      "+test=bridge_race,fabric_core_reset",
       "+test=random +seed=1"
     ]
   },

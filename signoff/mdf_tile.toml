@@ -67,13 +67,14 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.01, 3.0]
 
-# The hub raises a tile's select only together with the request valid, so
-# this bench drives a lone tile's register bus to take the two apart.
+# The hub raises a tile's select only together with the request valid, and
+# at the top a register write lands on an edge that the ports do not show, so
+# this bench drives a lone tile's register bus and spine on its own pins.
 [[extra_bench]]
 top = "mdf_tile_bus_tb"
 files = ["model/mdf_model.sv", "tb/mdf_tile_bus_test.sv", "tb/mdf_tile_bus_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=tile_bus_select_alone"]
+plusargs = ["+case=tile_bus_select_alone", "+case=enable_new_lane"]
 
 # the power window is the workload run's power virus, as the testbench bounds it
 [power]

@@ -350,6 +350,15 @@ module mdf_tb;
   bit           hresetn_sampled_low;
   realtime      hresetn_low_ns;
 
+  // one port watched while a write enables it on a new lane
+  bit           move_watch;
+  int           move_port;
+  int           move_old_lane;
+  int           move_new_lane;
+  int           move_old_words;
+  int           move_new_words;
+  bit [23:0]    move_last_serial;
+
   // Every variable is set here, because gate-level runs fill the bench's own
   // state with random values or all ones before time 0.
   function automatic void clear_state();
@@ -433,6 +442,13 @@ module mdf_tb;
     address_accepted = 0;
     hresetn_sampled_low = 0;
     hresetn_low_ns = -1.0;
+    move_watch = 0;
+    move_port = 0;
+    move_old_lane = 0;
+    move_new_lane = 0;
+    move_old_words = 0;
+    move_new_words = 0;
+    move_last_serial = '0;
   endfunction
 
   // utilities
@@ -2907,6 +2923,226 @@ module mdf_tb;
     read_counters();
   endtask
 
+  // one-word frames whose data names their lane and their order on it
+  localparam bit [3:0] OLD_LANE_TAG = 4'hA;
+  localparam bit [3:0] NEW_LANE_TAG = 4'hB;
+
+  function automatic void tagged_word(int lane, bit [3:0] tag, int serial);
+    lane_word_t word;
+    word.data = {tag, 4'(lane), 24'(serial)};
+    word.valid = 1;
+    word.sof = 1;
+    word.eof = 1;
+    source.queue[lane].push_back(word);
+  endfunction
+
+  // A word of the old lane must never leave the watched port. The new lane's
+  // one-word frames are cut by their miss, and once the first has left, every
+  // later one follows in order with none missing.
+  always @(negedge core_clk) begin
+    bit [31:0] data;
+    if (tracking && move_watch && egr_valid[move_port]) begin
+      data = egr_data[32 * move_port +: 32];
+      if (data[31:24] == {OLD_LANE_TAG, 4'(move_old_lane)}) begin
+        move_old_words++;
+        fail($sformatf("port %0d enabled on lane %0d sends %08x of lane %0d, its old lane",
+                       move_port, move_new_lane, data, move_old_lane));
+      end else if (data[31:24] != {NEW_LANE_TAG, 4'(move_new_lane)}) begin
+        fail($sformatf("port %0d sends %08x, a word of neither lane %0d nor lane %0d", move_port,
+                       data, move_old_lane, move_new_lane));
+      end else begin
+        if (!egr_start[move_port] || !egr_end[move_port] || !egr_error[move_port])
+          fail($sformatf("port %0d sends lane %0d's one-word frame %08x without its markers",
+                         move_port, move_new_lane, data));
+        if (move_new_words != 0 && data[23:0] != move_last_serial + 24'd1)
+          fail($sformatf("port %0d sends lane %0d's frame %0d after frame %0d", move_port,
+                         move_new_lane, data[23:0], move_last_serial));
+        move_last_serial = data[23:0];
+        move_new_words++;
+      end
+    end
+  end
+
+  // One PORT_CONFIG write enables a disabled port and moves it to a new lane.
+  // The edge at which it is performed is free, so the lanes carry one-word
+  // frames back to back: every edge then holds a start, and none of the old
+  // lane's may leave the port. Trials take the old lane alone, the new lane
+  // alone and both, each with the write at several phases.
+  task automatic test_enable_new_lane();
+    int ports [4] = '{3, 12, 45, 60};
+
+    reg_write(16'h0004, 32'hE0E1_0000);
+    reg_write(16'h0008, 32'h0000_FFFF);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int port = ports[trial % 4];
+      int old_lane = (port + trial) % LANES;
+      int new_lane = (old_lane + 1 + (5 * trial) % 15) % LANES;
+      bit old_busy = trial % 3 != 1;
+      bit new_busy = trial % 3 != 0;
+
+      set_port(port, 0, old_lane, 0, 0);
+      wait_quiet();
+
+      move_port = port;
+      move_old_lane = old_lane;
+      move_new_lane = new_lane;
+      move_old_words = 0;
+      move_new_words = 0;
+      move_watch = 1;
+      for (int i = 0; i < 160; i++) begin
+        if (old_busy)
+          tagged_word(old_lane, OLD_LANE_TAG, i);
+        if (new_busy)
+          tagged_word(new_lane, NEW_LANE_TAG, i);
+      end
+      wait_cycles(2 + trial);
+      set_port(port, 1, new_lane, 0, 0);
+      if ((old_busy && source.queue[old_lane].size() < 20) ||
+          (new_busy && source.queue[new_lane].size() < 20))
+        fail($sformatf("port %0d: the lanes ran dry before the write was answered", port));
+      wait_quiet();
+      move_watch = 0;
+
+      if (new_busy && move_new_words == 0)
+        fail($sformatf("port %0d sends no frame of lane %0d, its new lane", port, new_lane));
+      note($sformatf("port %0d from lane %0d to lane %0d: %0d old and %0d new words", port,
+                     old_lane, new_lane, move_old_words, move_new_words));
+    end
+    read_status();
+    read_counters();
+  endtask
+
+  // A write in the first cycle after hresetn rises must be answered OKAY and
+  // take effect, and one refused must have no effect. first_cycle is the time
+  // of the hclk falling edge at which hresetn rose, or negative for a write at
+  // any later edge.
+  task automatic write_after_resets(string when, bit [15:0] addr, bit [31:0] value,
+                                    realtime first_cycle);
+    int written;
+    int result;
+    bit [31:0] data;
+    bit [31:0] expected;
+
+    ahb_transfer(1, addr, 3'd2, value, 1, written, data);
+    if (first_cycle >= 0.0 && (address_edge_ns < first_cycle ||
+                               address_edge_ns > first_cycle + 2.0 * HCLK_HALF_NS - 0.01))
+      fail($sformatf("%s: the write's address phase missed the first cycle after hresetn", when));
+    if (written != OKAY)
+      fail($sformatf("%s: write of %04x answered %s", when, addr, result_name(written)));
+
+    // the core reset cleared the register, so a refused write leaves it at 0
+    expected = (written == OKAY) ? value : 32'h0;
+    for (int i = 0; i < 40; i++) begin
+      access(0, addr, 3'd2, 0, result, data);
+      if (result == OKAY)
+        break;
+    end
+    if (result != OKAY)
+      fail($sformatf("%s: the core domain never answers", when));
+    else if (data != expected)
+      fail($sformatf("%s: %04x reads %08x after a write answered %s, expected %08x", when, addr,
+                     data, result_name(written), expected));
+  endtask
+
+  task automatic both_resets_low(int core_cycles);
+    @(negedge hclk);
+    hresetn = 0;
+    #(0.4);
+    core_reset_fall();
+    wait_cycles(core_cycles);
+  endtask
+
+  // fabric and core resets that meet, each followed by a write in the first
+  // hclk cycle at which the interface manual has it served
+  task automatic test_fabric_core_reset();
+    int later [3] = '{11, 24, 40};
+    int earlier [2] = '{1, 12};
+    real phases [3] = '{0.3, 1.1, 1.9};
+    int point = 0;
+    realtime rose_ns;
+
+    note("power-up order: core_rst_n rises first, hresetn 10 to 40 hclk cycles later");
+    foreach (later[i]) begin
+      both_resets_low(12);
+      core_reset_rise();
+      repeat (later[i])
+        @(negedge hclk);
+      hresetn = 1;
+      rose_ns = $realtime;
+      write_after_resets($sformatf("hresetn rising %0d hclk cycles after core_rst_n", later[i]),
+                         16'h0004, 32'h5E70_0000 + 32'(point), rose_ns);
+      point++;
+    end
+
+    note("reverse order: hresetn rises first, the write at the ninth hclk edge after core_rst_n");
+    foreach (earlier[i]) begin
+      both_resets_low(12);
+      @(negedge hclk);
+      hresetn = 1;
+      repeat (earlier[i])
+        @(negedge hclk);
+      #(phases[i]);
+      core_reset_rise();
+      repeat (8)
+        @(posedge hclk);
+      @(negedge hclk);
+      write_after_resets($sformatf("core_rst_n rising %0d hclk cycles after hresetn", earlier[i]),
+                         16'h0004, 32'h5E70_0000 + 32'(point), -1.0);
+      point++;
+    end
+
+    // core_rst_n is low for four core_clk edges, and hresetn is sampled low
+    // from the second hclk edge after the fall for 14 edges
+    note("a fabric reset that begins during a core reset");
+    foreach (phases[i]) begin
+      bit [15:0] addr = port_address((9 * point + 5) % PORTS, 8 + 4 * (point % 4));
+      @(negedge hclk);
+      #(phases[i]);
+      core_reset_fall();
+      fork
+        begin
+          wait_cycles(4);
+          core_reset_rise();
+        end
+        begin
+          @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 0;
+          repeat (14)
+            @(negedge hclk);
+          hresetn = 1;
+        end
+      join
+      rose_ns = $realtime;
+      write_after_resets($sformatf("hresetn low during a core reset, phase %0.1f ns", phases[i]),
+                         addr, 32'hC0E5_0000 + 32'(point), rose_ns);
+      point++;
+    end
+
+    // hresetn falls at the first to fourth hclk falling edge after core_rst_n
+    // rises, within the eight hclk cycles that the release may take
+    note("a fabric reset that begins within the core reset's release");
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      bit [15:0] addr = port_address((9 * point + 5) % PORTS, 8 + 4 * (point % 4));
+      @(negedge hclk);
+      #(phases[edge_index % 3]);
+      core_reset_fall();
+      wait_cycles(4);
+      core_reset_rise();
+      repeat (edge_index)
+        @(negedge hclk);
+      hresetn = 0;
+      repeat (14)
+        @(negedge hclk);
+      hresetn = 1;
+      rose_ns = $realtime;
+      write_after_resets($sformatf("hresetn falling at hclk edge %0d of the core reset's release",
+                                   edge_index), addr, 32'hC0E5_0000 + 32'(point), rose_ns);
+      point++;
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2926,6 +3162,8 @@ module mdf_tb;
       "read_clear_refused": test_read_clear_refused();
       "read_clear_core_reset": test_read_clear_core_reset();
       "read_clear_fabric_reset": test_read_clear_fabric_reset();
+      "enable_new_lane": test_enable_new_lane();
+      "fabric_core_reset": test_fabric_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
