@@ -111,6 +111,7 @@ package mdf_model_pkg;
     bit [2:0]     cfg_delay [PORTS];
     bit [4:0]     cfg_slip [PORTS];
     bit [3:0]     lane [PORTS];
+    bit           was_disabled [PORTS];
     bit [2:0]     delay [PORTS];
     bit [4:0]     slip [PORTS];
     bit           xbar_frame [PORTS];
@@ -175,6 +176,7 @@ package mdf_model_pkg;
         cfg_delay[p] = '0;
         cfg_slip[p] = '0;
         lane[p] = '0;
+        was_disabled[p] = 1;
         delay[p] = '0;
         slip[p] = '0;
         xbar_frame[p] = 0;
@@ -225,6 +227,7 @@ package mdf_model_pkg;
         twin.cfg_delay[p] = cfg_delay[p];
         twin.cfg_slip[p] = cfg_slip[p];
         twin.lane[p] = lane[p];
+        twin.was_disabled[p] = was_disabled[p];
         twin.delay[p] = delay[p];
         twin.slip[p] = slip[p];
         twin.xbar_frame[p] = xbar_frame[p];
@@ -283,6 +286,8 @@ package mdf_model_pkg;
           return 0;
         if (lane[p] != other.lane[p] || delay[p] != other.delay[p] || slip[p] != other.slip[p])
           return 0;
+        if (was_disabled[p] != other.was_disabled[p])
+          return 0;
         for (int k = 1; k <= line_count; k++)
           if (line[p][k] != other.line[p][k])
             return 0;
@@ -307,6 +312,10 @@ package mdf_model_pkg;
 
     function int effective_delay(int port);
       return limited(delay[port]);
+    endfunction
+
+    function bit [3:0] lane_in_force(int port);
+      return was_disabled[port] ? cfg_lane[port] : lane[port];
     endfunction
 
     function bit quiet(int port);
@@ -336,7 +345,7 @@ package mdf_model_pkg;
           return {27'h0,
                   (limited(cfg_delay[port]) != limited(delay[port]))
                     || (cfg_slip[port] != slip[port]),
-                  cfg_lane[port] != lane[port],
+                  cfg_lane[port] != lane_in_force(port),
                   xbar_frame[port],
                   state[port]};
         REG_PORT_MASK: return mask[port][32 * index +: 32];
@@ -505,8 +514,9 @@ package mdf_model_pkg;
       t3[p] = out;
       state[p] = next_state;
 
-      // crossbar; a disabled port passes no valid word
-      word = t1[lane[p]];
+      // crossbar; a disabled port passes no valid word, and a port disabled at
+      // the previous edge takes the written lane at once
+      word = t1[lane_in_force(p)];
       if (!cfg_enable[p])
         word.valid = 0;
       t2[p] = word;
@@ -516,8 +526,9 @@ package mdf_model_pkg;
         xbar_frame[p] = 0;
       else if (word.valid && word.sof)
         xbar_frame[p] = 1;
-      if (!xbar_frame[p] || !cfg_enable[p])
+      if (was_disabled[p] || !xbar_frame[p] || !cfg_enable[p])
         lane[p] = cfg_lane[p];
+      was_disabled[p] = !cfg_enable[p];
 
       // delay and slip change only while the port is quiet
       if (settle) begin

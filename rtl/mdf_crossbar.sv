@@ -34,8 +34,17 @@ module mdf_crossbar (
     };
   end
 
+  // A port that was disabled at the previous edge selects the written lane at
+  // once, so the start captured at the edge at which it is enabled comes from
+  // the lane written with the enable.
   logic [PORTS*4-1:0]     select_q;
+  logic [PORTS-1:0]       disabled_q;
+  logic [PORTS*4-1:0]     select_in_force;
   logic [PORTS*WIDTH-1:0] port_next;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_select
+    assign select_in_force[4*p +: 4] = disabled_q[p] ? lane_select[4*p +: 4] : select_q[4*p +: 4];
+  end
 
   // bit slices: spine input register, lane select, crossbar register
   for (genvar b = 0; b < WIDTH; b++) begin : g_bit
@@ -59,9 +68,9 @@ module mdf_crossbar (
       // a disabled port passes no valid word, so the filter never opens a
       // frame whose start the crossbar did not follow
       if (b == 32) begin : g_valid
-        assign port_next[WIDTH*p + b] = lane_q[select_q[4*p +: 4]] & port_enable[p];
+        assign port_next[WIDTH*p + b] = lane_q[select_in_force[4*p +: 4]] & port_enable[p];
       end else begin : g_field
-        assign port_next[WIDTH*p + b] = lane_q[select_q[4*p +: 4]];
+        assign port_next[WIDTH*p + b] = lane_q[select_in_force[4*p +: 4]];
       end
       assign port_word[WIDTH*p + b] = port_q[p];
 
@@ -93,16 +102,18 @@ module mdf_crossbar (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_q[p] <= 1'b0;
+        disabled_q[p] <= 1'b1;
         select_q[4*p +: 4] <= 4'd0;
       end else begin
         frame_q[p] <= frame_next;
-        if (!frame_next) begin
+        disabled_q[p] <= ~port_enable[p];
+        if (disabled_q[p] || !frame_next) begin
           select_q[4*p +: 4] <= lane_select[4*p +: 4];
         end
       end
     end
 
-    assign lane_waiting[p] = select_q[4*p +: 4] != lane_select[4*p +: 4];
+    assign lane_waiting[p] = select_in_force[4*p +: 4] != lane_select[4*p +: 4];
   end
 
   assign port_in_frame = frame_q;

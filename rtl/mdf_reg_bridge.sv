@@ -67,13 +67,11 @@ module mdf_reg_bridge (
 
   assign launch = hresetn && request && !req && core_ready_seen && !ack_seen;
 
-  // tells the core side that req has been dropped for its reset
+  // Tells the core side that req has been dropped for its reset. It is not
+  // cleared by a fabric reset, so the core side arms and the release is seen
+  // whatever hresetn does.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      reset_echo <= 1'b0;
-    end else begin
-      reset_echo <= !core_ready_seen;
-    end
+    reset_echo <= !core_ready_seen;
   end
 
   // req is left alone by a fabric reset, so a request in flight finishes its
