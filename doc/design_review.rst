@@ -139,6 +139,10 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        at 1.25 ns like the other AHB inputs.
      - ``fabric_reset`` (writes in the first and second ``hclk`` cycles after
        ``hresetn`` rises, each read back). Passes (B1, S11).
+       ``fabric_reset_meets_core_reset`` (a write in the first cycle after
+       ``hresetn`` rises, after both power-up orders and after a fabric reset
+       that begins during a core reset or during its release) has not been
+       run yet.
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the
@@ -304,12 +308,15 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        and then take the new lane's words into it. Found by ``reconfig`` on
        the first RTL.
      - high
-     - The crossbar passes no valid word while its port is disabled, so a
-       start captured at the edge of the enable already comes from the new
-       lane.
+     - The crossbar passes no valid word while its port is disabled. At an
+       edge that follows one at which the port was disabled, it selects the
+       written lane and loads it as its lane in force, so a start captured at
+       the edge of the enable comes from the new lane.
      - ``reconfig``, which now disables, moves and reconfigures every port of
        every tile in mid-frame. Passes (B1, S11), and the testbench catches
-       every top-level mutant (M1, S11).
+       every top-level mutant (M1, S11). ``enable_new_lane`` (one write that
+       enables a port and moves its lane, with a start on the old lane, on the
+       new lane or on both at the write's edge) has not been run yet.
    * - 23
      - A word delay written above ``EQ_DEPTH`` left the ``PORT_STATUS``
        waiting bit set for good. The delay acts as ``EQ_DEPTH``, so the value

@@ -154,7 +154,8 @@ when a step fails. ``make flat-timing`` fails when any session does not exit
      - ``ERROR flat RUN: g_tile[I].u_tile is not linked to the mdf_tile netlist``
    * - a leaf cell without Liberty
      - ``ERROR flat RUN: N cells not linked to a liberty cell``
-   * - an output port with two drivers (see below)
+   * - an output port with two drivers, unless the second is a buffer fed by a
+       tie cell alone, which is disconnected with a NOTE line
      - ``ERROR flat RUN: port P has N drivers``
    * - more than ten loaded pins without parasitics
      - ``ERROR flat RUN: N pins without parasitics``
@@ -174,12 +175,6 @@ trees keep their own latency. Without the top's SPEF the tiles' parts of the
 boundary nets are not joined to their drivers, so they are left out of the
 unannotated count. The S2 to T1 hold slack in these runs shows a tile clocked
 its full insertion after S2, which the top's trunk is to remove.
-
-The top's scan stitching leaves a tie buffer on a dangling net for each of the
-eight top ``scan_out`` ports, and ``write_verilog`` names that net after the
-port, so the Verilog gives the port two drivers. The script disconnects such a
-buffer, whose only input comes from a tie cell, and says so in a NOTE line.
-Any other second driver on an output port stops the run.
 
 Test cases
 ----------

@@ -157,6 +157,10 @@ Clocks
      - 10 ns, in phase with ``core_clk`` at the ports
      - the AHB-Lite slave and the bridge's fabric side, top only
 
+``core_clk`` must run while ``core_rst_n`` is high, because an access made
+while it is stopped waits until it runs again or a core reset comes
+(*Interface of ambergris-mdf*, section "Core reset").
+
 The SDC of each mode defines exactly these two clocks, with 30 ps of setup and
 8 ps of hold uncertainty and derates of 5% early and late. Every input is
 driven by a BUFx4 cell in the constraints, ``egr_`` and ``scan_out`` carry
@@ -273,12 +277,14 @@ section "Four-state simulation").
      - top core registers at the third edge after the fall (fourth if the
        fall meets the first), tiles two edges later
      - top core registers from the third edge after the rise, tiles two
-       edges later, and seen by the fabric side within eight ``hclk`` cycles
+       edges later, and seen by the fabric side within eight ``hclk`` cycles,
+       whether ``hresetn`` is high or low
    * - ``hresetn``
      - synchronous to ``hclk``, active low, timed as an AHB-Lite input
      - four rising edges of a running ``hclk``
      - at the next ``hclk`` edge
-     - a transfer in the first cycle after the rise is served
+     - a transfer in the first cycle after the rise is served, or answered
+       ERROR while the core domain counts as in reset
 
 Core reset
 ^^^^^^^^^^
@@ -344,7 +350,8 @@ reset" and "Register bridge").
      - ``ahb_readyout`` high, ``ahb_resp`` low, ``ahb_rdata`` 0, no transfer
        accepted
      - a transfer in the first cycle after ``hresetn`` rises is accepted and
-       served. A request that was in flight completes in ``core_clk`` whole
+       served, or answered ERROR while the core domain counts as in reset. A
+       request that was in flight completes in ``core_clk`` whole
        or not at all, and is never answered.
 
 Test

@@ -363,20 +363,25 @@ value only at a safe point:
      - at once. An open frame is ended at once (see the filter).
    * - lane select
      - at the first edge after which the port's crossbar is not inside a
-       frame, or at once while the port is disabled
+       frame, or at once while the port is disabled (below)
    * - word delay, bit slip
      - at the first edge at which the port is quiet
+
+On an enabled port a value written at edge ``W`` is taken into force at edge
+``W + 1`` at the earliest.
 
 The crossbar of a port is inside a frame from an edge at which it captures a
 valid start without an end until one at which it captures a valid end. It
 leaves the frame at once when the port is disabled. While the port is
-disabled its crossbar passes no valid word, so a start captured at the edge
-at which the port is enabled again already comes from the new lane.
+disabled its crossbar passes no valid word. After an edge at which the
+crossbar sees its port disabled, the written lane is in force at once, so the
+start captured at the edge at which the port is enabled again comes from the
+lane written with the enable.
 
 A port is quiet when its filter is idle or dropping, its filter register,
-every stage of its delay line and its slip stage hold no valid word, and no
-flush word is pending. ``PORT_STATUS`` shows whether a written value is still
-waiting.
+every stage of its delay line and its slip stage's output register (T4) hold
+no valid word, and no flush word is pending. ``PORT_STATUS`` shows whether a
+written value is still waiting.
 
 Filter
 ^^^^^^
@@ -459,6 +464,8 @@ passes. A gap (no valid word) changes nothing and gives no output.
      - dropping
      -
 
+A word with a start takes its state's start row, whatever else it carries.
+
 A start in the idle or dropping state begins a frame, and the word keeps its
 start marker:
 
@@ -479,10 +486,11 @@ at that same edge is not seen by it.
 At the first edge at which the filter sees its port disabled while its state
 is open or forwarding, the filter register takes a terminator word (valid 1,
 data 0, start 0, end 1, error 1) in place of its input, counts a cut frame,
-and becomes idle. The filter of a disabled port passes no other valid word and
-stays idle. Words already past the filter, the terminator among them, still
-leave through the equalizer, and with a bit slip above 0 the terminator's end
-moves to a flush word as usual.
+and becomes idle. A disabled port's filter becomes idle at the first edge at
+which it sees the port disabled, from any state. The filter of a disabled
+port passes no other valid word and stays idle. Words already past the
+filter, the terminator among them, still leave through the equalizer, and
+with a bit slip above 0 the terminator's end moves to a flush word as usual.
 
 Equalizer
 ^^^^^^^^^
@@ -621,7 +629,10 @@ then, and read data is taken then), and drives the read data on ``reg_rdata``
 from a register after edge ``e + 1`` for one cycle. Otherwise ``reg_rdata`` is
 zero. The hub ORs the eight tiles' read data and samples it at edge ``e + 2``.
 A tile performs a request only when ``reg_valid`` and its ``reg_sel`` are
-both high. The bus has a fixed latency and no handshake.
+both high. A request may follow the previous one in the next cycle, and each
+is performed. A request is performed only if ``core_rst_n`` is sampled high at
+edges ``e - 1`` and ``e``. Otherwise it is lost. The bus has a fixed latency
+and no handshake.
 
 AHB-Lite slave
 --------------
@@ -633,12 +644,19 @@ transfers. ``ahb_wdata`` is sampled in the first cycle of a write's data
 phase.
 
 An accepted transfer to a register holds ``ahb_readyout`` low while the
-request crosses into ``core_clk`` and back, which takes a number of wait
-states that depends on the phase of the two clocks (typically 4 to 7 cycles
-of ``hclk``). An OKAY ends with ``ahb_readyout`` high and, for a read, the
-register's value on ``ahb_rdata``. An ERROR is the usual two-cycle response:
-``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_rdata`` is
-zero except in the last cycle of a read's OKAY.
+request crosses into ``core_clk`` and back. Counted from the ``hclk`` edge at
+which the bridge raises the request (section "Fabric reset"), the slave
+raises ``ahb_readyout`` for an OKAY at the fourth edge for a top register and
+at the fifth for a tile register, or at the sixth when the first ``core_clk``
+edge after the request's edge comes 913 ps or more later. At the specified
+periods this gives at most eight wait states, and at most seven after one or
+more idle cycles. A transfer that follows a request abandoned by a fabric
+reset can wait longer. An OKAY ends with ``ahb_readyout`` high and, for a
+read, the register's value on ``ahb_rdata``. An ERROR is the usual two-cycle
+response: ``ahb_resp`` high with ``ahb_readyout`` low, then both high.
+``ahb_rdata`` is zero except in the last cycle of a read's OKAY. While no
+transfer of this slave is in its data phase, ``ahb_readyout`` is high and
+``ahb_resp`` low.
 
 ERROR is given, with no effect, to an access to an unmapped address, of a
 size other than a word, or not word-aligned, and to every access while the
@@ -647,9 +665,11 @@ core domain is in reset.
 Register access ordering
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-One access is in flight at a time. A write is performed in ``core_clk`` at
-one edge and the slave answers OKAY only after that edge, so a read that
-follows a write sees it.
+One access is in flight at a time. An access is performed at one
+``core_clk`` edge after its request is raised and before the slave answers
+it. Which edge is free. A write is performed in ``core_clk`` at one edge and
+the slave answers OKAY only after that edge, so a read that follows a write
+sees it.
 
 Resets
 ------
@@ -666,7 +686,9 @@ top and one at the tile's edge, so the tiles enter and leave reset two cycles
 after the top's own core registers. The fabric side of the register bridge
 also synchronizes ``core_rst_n`` into ``hclk`` itself, so that it sees a core
 reset even while ``core_clk`` is stopped. ``core_clk`` must run
-for at least four cycles while ``core_rst_n`` is low. A core reset:
+for at least four cycles while ``core_rst_n`` is low. ``core_clk`` must run
+while ``core_rst_n`` is high. An access made while it is stopped waits until
+it runs again or a core reset comes. A core reset:
 
 * clears every core register to its reset value: ``WINDOW_BASE``,
   ``LANE_ENABLE``, every port's configuration and settings in force, masks,
@@ -677,7 +699,8 @@ for at least four cycles while ``core_rst_n`` is low. A core reset:
   because no start of theirs was seen;
 * makes the slave answer every access with ERROR from at most three ``hclk``
   cycles after ``core_rst_n`` falls, and answer a request that was in flight
-  with ERROR.
+  with ERROR. The ERROR of a request in flight begins at the latest after
+  the third ``hclk`` edge after the fall.
 
 The core domain counts as in reset until ``core_rst_n``, synchronized into
 ``hclk``, is high again, its synchronized reset in ``core_clk`` is released,
@@ -685,9 +708,10 @@ and the core side of the register bridge has seen the fabric side's request
 low. An access
 that starts before the fabric side sees this is answered with ERROR and has
 no effect. The release is seen at most eight ``hclk`` cycles after
-``core_rst_n`` rises, so an access in the first cycle after the core reset
-ends may be answered either way, and it is never performed with a wrong
-result.
+``core_rst_n`` rises, whether ``hresetn`` is high or low, so an access whose
+address phase is sampled at the ninth ``hclk`` edge after the rise, or later,
+is served. An access in the first cycle after the core reset ends may be
+answered either way, and it is never performed with a wrong result.
 
 A write that was in flight when the core reset came may or may not have been
 performed before the reset, and is then overwritten by the reset. In the same
@@ -703,7 +727,8 @@ fabric side of the register bridge. It leaves every core register as it was,
 apart from the counter that an abandoned read clears (below).
 While ``hresetn`` is low the slave holds ``ahb_readyout`` high and
 ``ahb_resp`` low and accepts no transfer. A transfer in the first cycle after
-``hresetn`` rises is accepted and served normally.
+``hresetn`` rises is accepted and served normally, or answered ERROR while the
+core domain counts as in reset (section "Core reset").
 
 A request that was in flight when the fabric reset came completes in
 ``core_clk`` whole or not at all. The handshake request, its address, write

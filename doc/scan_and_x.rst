@@ -68,9 +68,8 @@ the trace in ``trace.rpt`` beside it.
 Results
 ^^^^^^^
 
-The tile was simulated from its routed netlist. The top was simulated from
-its placed netlist, with the routed tile in each of its eight instances,
-because the top was not routed yet.
+Run S11 simulated the final netlists of both levels, the top with the final
+tile in each of its eight instances.
 
 .. list-table::
    :header-rows: 1
@@ -100,37 +99,22 @@ because the top was not routed yet.
      - as tile chain c
      - as tile chain c
 
-The tile holds 4,594 scan flip-flops in 16 chains of 287 to 288 (spread
-0.3%), and the top 2,092 in 8 chains of 261 to 262 (spread 0.4%). Over all
-136 chains of the die the lengths are 261 to 288, a spread of 9.4%. Each of
-the tile's 16 ``scan_in`` and ``scan_out`` pins reaches its own die port
-``scan_in[8 + 16t + c]`` or ``scan_out[8 + 16t + c]`` through one buffer, and
-no tile scan pin is tied.
+The tile holds 4,594 scan flip-flops in 16 chains of 287 to 288 (1.003x),
+and the top 2,092 in 8 chains of 261 to 262 (1.004x). Over all 136 chains of
+the die the lengths are 261 to 288 (1.103x). Each of the tile's 16
+``scan_in`` and ``scan_out`` pins reaches its own die port
+``scan_in[8 + 16t + c]`` or ``scan_out[8 + 16t + c]``, and no tile scan pin
+is tied.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - trace and compile
-     - simulation
+   * - netlist (S11)
      - result
-   * - tile, routed
-     - 4 s
-     - 10 s
+   * - tile, final
      - 16 chains pass
-   * - top, placed, with eight routed tiles
-     - 26 s
-     - 139 s
-     - 128 tile chains pass, the top's own 8 fail
-
-The top's own chains fail because each of its ``scan_out[0]`` to
-``scan_out[7]`` has two drivers in the written netlist: the last flip-flop of
-the chain through its output buffer, and the buffer that carried the RTL's
-tie-low to the port before the chains were stitched. The stitch moves the port
-to the new net but leaves the old net, which keeps the port's name, with its
-buffer and the tie cell. In the database that net is left floating, but the
-Verilog netlist joins it to the port. With those eight buffers removed from a
-scratch copy, all eight top chains pass with the lengths above.
+   * - top, final, with the final tile in its eight instances
+     - all 136 chains pass
 
 Faults
 ^^^^^^

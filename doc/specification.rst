@@ -259,9 +259,12 @@ no flush pending). A change made while a frame is in the port would otherwise
 lose or repeat its last words, or splice two lanes. A port disable acts at once
 and ends an open frame with a terminator word that carries end and error, so a
 frame that lost its end cannot hold the port. While a port is disabled its
-crossbar passes no valid word, so a single write that enables the port and
-moves its lane cannot join a start from the old lane to words of the new one. A
-word delay written above ``EQ_DEPTH`` is held in force as ``EQ_DEPTH``, so the
+crossbar passes no valid word. At an edge that follows one at which the port
+was disabled, the crossbar selects the written lane and loads it as its lane
+in force, so the start captured at the edge at which a write enables the port
+comes from the lane written with it. The lane waiting bit of ``PORT_STATUS``
+compares the written lane with the lane that the crossbar selects. A word
+delay written above ``EQ_DEPTH`` is held in force as ``EQ_DEPTH``, so the
 port's waiting bit clears once it takes effect. A lane enable changes only
 between frames. The rules are in *Interface of ambergris-mdf* (sections "Port
 settings", "Filter" and "Lane enable").
@@ -292,7 +295,7 @@ directly as the synchronous reset of the slave and of the bridge's fabric side,
 and it is timed like the other AHB inputs. A fabric reset leaves the core
 registers as they were, apart from a counter cleared by a read that it
 abandons (see "Counter reads"), and a transfer in the first cycle after it is
-served.
+served unless the core domain still counts as in reset.
 
 Register bridge
 ^^^^^^^^^^^^^^^
@@ -305,6 +308,34 @@ register bus, keeps the read data and raises the acknowledge. The fabric side
 sees the acknowledge, answers OKAY and lowers the request, and the core side
 then lowers the acknowledge. Each crossing is a single flag through a two-stage
 synchronizer, and the data beside it is held stable while the flag crosses.
+
+The answer to an access follows from these stages, with edges counted as in
+*Interface of ambergris-mdf* (section "Fabric reset"). Let the request rise at
+``hclk`` edge ``X`` and number the ``core_clk`` edges after ``X`` from 1.
+``u_req_sync`` shows the request after edge 2, and the core side starts the
+access at edge 3. A top register is accessed at edge 4, where the acknowledge
+rises. A tile register is put on the tile register bus at edge 4, performed at
+edge 6 and its read data taken at edge 7, and the acknowledge rises at edge 8.
+``u_ack_sync`` shows the acknowledge after the second ``hclk`` edge after it
+rises, and the slave raises ``ahb_readyout`` at the third. Edge 1 comes at
+most 941 ps after ``X``, so edge 4 falls between the first and second
+``hclk`` edges after ``X``. Edge 8 comes 6,587 ps after edge 1 and the third
+``hclk`` edge 7,500 ps after ``X``, so edge 8 falls between the second and
+third unless edge 1 comes 913 ps or more after ``X``. A top register is
+therefore answered at ``X + 4``, and a tile register at ``X + 5`` or
+``X + 6``.
+
+After two or more idle cycles ``X`` is the first edge of the data phase, which
+gives 5 wait states for a top register and 6 or 7 for a tile register. Back to
+back or after one idle cycle, the rule of *Interface of ambergris-mdf*
+(section "Fabric reset") makes ``X`` the edge ``R + 3`` when the first
+``core_clk`` edge after ``R`` comes less than 618 ps after it, and ``R + 4``
+otherwise, where ``R`` is the edge at which ``ahb_readyout`` rose for the
+previous answer. The first ``core_clk`` edge after ``X`` then comes less than
+646 ps after ``X`` in the first case and 28 to 351 ps after it in the second.
+Neither reaches 913 ps, so a tile register gets 7 or 8 wait states back to
+back (address phase sampled at ``R + 1``) and 6 or 7 after one idle cycle, and
+a top register one fewer.
 
 These rules keep the bridge correct when one side is reset alone:
 
@@ -321,7 +352,10 @@ These rules keep the bridge correct when one side is reset alone:
   synchronized copy of ``core_rst_n`` is low or the core side's armed flag,
   returned through a synchronizer as the ready flag, is low. It then answers
   ERROR, lowers the request, and echoes the reset to the core side through
-  one more synchronizer.
+  one more synchronizer. ``hresetn`` does not clear the echo, so the core
+  side arms and the fabric side sees the release within the eight ``hclk``
+  cycles of *Interface of ambergris-mdf* (section "Core reset") even while
+  ``hresetn`` is low.
 * The core side arms only after it has seen that echo and the request low.
   A request launched just as a core reset came is answered with ERROR. It
   reaches the core side before the echo, which leaves at least one ``hclk``

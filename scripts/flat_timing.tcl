@@ -151,9 +151,8 @@ figure leaf_cells [llength $leaf_cells]
 figure tap_cells $taps
 
 # ports with two drivers
-# scan stitching in the top leaves the tie buffer that held each top scan_out low, on a net
-# that write_verilog then names after the port, so the netlist joins both drivers. That
-# buffer is disconnected here. Any other second driver fails the run.
+# the scan stitch removes the tie that held each top scan_out low, so taking a buffer fed
+# only by a tie cell off an output port is a guard. Any other second driver fails the run.
 proc tied_buffer {pin} {
   set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
   if {[llength $inputs] != 1} {
