@@ -136,13 +136,15 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        still answered OKAY.
      - high
      - ``hresetn`` is synchronous to ``hclk``, is used directly and is timed
-       at 1.25 ns like the other AHB inputs.
+       at 1.25 ns like the other AHB inputs. It does not clear the register
+       bridge's echo of the core reset, so a fabric reset cannot hold the core
+       domain in reset after the core reset's release.
      - ``fabric_reset`` (writes in the first and second ``hclk`` cycles after
        ``hresetn`` rises, each read back). Passes (B1, S11).
-       ``fabric_reset_meets_core_reset`` (a write in the first cycle after
-       ``hresetn`` rises, after both power-up orders and after a fabric reset
-       that begins during a core reset or during its release) has not been
-       run yet.
+       ``fabric_core_reset`` (a write in the first cycle after ``hresetn``
+       rises, after both power-up orders and after a fabric reset that
+       begins during a core reset or during its release, each read back).
+       Passes at both levels (B2).
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the
@@ -314,9 +316,12 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        the edge of the enable comes from the new lane.
      - ``reconfig``, which now disables, moves and reconfigures every port of
        every tile in mid-frame. Passes (B1, S11), and the testbench catches
-       every top-level mutant (M1, S11). ``enable_new_lane`` (one write that
-       enables a port and moves its lane, with a start on the old lane, on the
-       new lane or on both at the write's edge) has not been run yet.
+       every top-level mutant (M1, S11). ``enable_new_lane`` (writes that
+       enable a port and move its lane while one-word frames run on the old
+       lane, the new lane or both) passes at both levels, and the tile bench's
+       case ``enable_new_lane`` (the same write at the tile's own pins, with
+       six-word frames starting on the old lane, the new lane or both at the
+       write's edge) passes (B2).
    * - 23
      - A word delay written above ``EQ_DEPTH`` left the ``PORT_STATUS``
        waiting bit set for good. The delay acts as ``EQ_DEPTH``, so the value
