@@ -14,8 +14,8 @@ replace_scan_flops scan_en
 read_sdc constraints/mdf_tile.flow.sdc
 
 # outline
-# a 2:1 die whose core holds the scan netlist at 62%, with a margin that keeps the
-# M5 and M6 straps clear of the edge pins
+# The die stays at the outline of RTL freeze, which the top's floorplan and the tile's sign-off
+# goal hold; the margin keeps the M5 and M6 straps clear of the edge pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,16 +23,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization $tile_utilization
 set margin $tile_edge_margin
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {$cell_area / $utilization}]
-set core_height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_target)) / 4}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round((2 * $core_height + 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $tile_die die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -1,5 +1,8 @@
 # floorplan
+# the 2:1 outline whose core held the netlist of RTL freeze at 62% (218 rows of 2,220 sites
+# inside the margin); the placed utilization is checked against 62% within two points
 set tile_utilization 0.62
+set tile_die {122.04 61.02}
 set tile_edge_margin 1.08
 # west pins stay on M4, whose tracks fall on the same grid in the mirrored south tiles at the
 # top; M6's 64 nm pitch does not
