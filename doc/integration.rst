@@ -56,9 +56,6 @@ Views
    * - per-instance IR drop, both rails
      - ``build/handoff/ir`` (``make ir-handoff RUN=<run>``)
      - the same files
-   * - spare cells
-     - ``mdf_top.spares.txt``
-     - ``mdf_tile.spares.txt``
 
 Each Liberty file was written in a session of its own corner from an SDC
 with the clocks and output loads alone. It has no driving cell, which the
@@ -420,86 +417,14 @@ With ``scan_en`` at 1 every gate is open.
 Spare cells
 -----------
 
-Both levels hold spare cells for later metal-only changes. They stand in
-groups on a regular grid, over the whole core of ``mdf_tile`` and over the
-strip of ``mdf_top`` between the two rows of tiles. Each group has one cell
-of each kind below, all LVT, and each cell has a tie cell of its own. The
-number of groups is set so that they take about 1% of the level's cell area
-before the change, tie cells included. The cells of a group start on a 3 by 3
-grid 1.5 um and two rows apart around the centre of the group's grid cell.
-Each cell then takes free sites within about 2 um of its start (twice that if
-all are covered), with one free site on each side, where the fewest wires of
-the released route run over it on M2 and M3, so that its pins can be reached
-without moving those wires. The flip-flop has M2 shapes of its own over most
-of its width; it takes the sites where they meet the wires of the fewest
-released nets, and those nets are routed again around it. Each tie cell
-stands beside its spare cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - cell
-     - use
-   * - ``spare_<column>_<row>_<kind>_tie``
-     - ``TIELOx1_ASAP7_75t_L``
-     - holds every input of the spare cell ``spare_<column>_<row>_<kind>``
-       low, on the net ``spare_<column>_<row>_<kind>_low``
-   * - ``spare_<column>_<row>_INVx1``, ``_BUFx2``, ``_NAND2x1``, ``_NOR2x1``,
-       ``_AOI21x1``, ``_OAI21x1``, ``_XOR2x1``
-     - the cell of that name, ``_ASAP7_75t_L``
-     - logic
-   * - ``spare_<column>_<row>_AO22x1``
-     - ``AO22x1_ASAP7_75t_L``
-     - a 2:1 multiplexer with the group's inverter on the select, because the
-       kit has none
-   * - ``spare_<column>_<row>_SDFHx1``
-     - ``SDFHx1_ASAP7_75t_L``
-     - a flip-flop, the scan cell of the chains
-
-Columns count from the west and rows from the south. Every input of a spare
-cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is on the
-net of its own tie cell, and every output is open. The cells are marked do-not-touch,
-so the repair after the change leaves them as they are. They serve no
-function and stand outside the scan chains, so the chain figures under "Test"
-do not count the spare flip-flops. The scan shift simulation and the SLVT
-share leave a cell out as a spare only while it is wired as one.
-
-The hand-off lists the spare cells of each level in ``<level>.spares.txt``.
-After a header line that names the level, its database and the run, each line
-gives one cell: instance, cell, x and y in um, orientation and tie net, sorted
-by instance name. The place is the lower left corner of the placed cell in the
-level's own coordinates, as DEF gives it, so the tile's spare cells stand in
-every tile copy at the place that the copy's orientation gives. The hand-off's
-read-back holds each list against the level's final database and fails on a
-spare cell that is missing, moved or wired otherwise, and on a level without
-spare cells.
-
-Using a spare cell
-^^^^^^^^^^^^^^^^^^
-
-A metal-only change leaves every cell where it is and changes wires and vias
-alone. The ECO's change stage (``eco/change.tcl``) is the model:
-
-1. Take from the list the nearest spare cell of the kind needed, measured
-   from the pins that it will reach.
-2. Move its inputs from the tie net to the nets of the fix. An input that the
-   fix does not use stays on the tie net, at 0.
-3. Connect its output to the loads of the fix.
-4. Destroy the wires of every net that the change touches and route only
-   those nets. Every other net is held while the router runs: its wire is
-   detached and its shapes stand as special wiring, which the router leaves
-   as it is. The router does not hold every spacing rule against such wiring,
-   so the whole block is checked afterwards, and a held net beside a new
-   violation is routed again with the changed nets.
-5. Sign the result off with a configuration whose ``[frozen]`` table starts
-   from the database with the spare cells and keeps ``base_layers``, which
-   fails on any cell added, removed, resized or moved.
-
-A spare flip-flop that is put to use must also be stitched into a scan chain,
-with ``SE`` on ``scan_en``, because the scan checks hold every flip-flop that
-is no longer wired as a spare to a chain. A change in the tile reaches all
-eight copies.
+Neither level of this release holds spare cells, so the hand-off has no
+spare list, and a later fix places and routes new cells. The ECO stage kept
+in ``eco/`` (``eco/change.tcl``) adds cells to a routed database without
+moving a placed cell and routes only the nets that it touches. It also
+places groups of spare cells, each input on a tie cell of its own, and the
+hand-off then lists them (``make handoff HANDOFF_SPARES="mdf_tile mdf_top"``)
+and holds each list against the final database. The stage is not part of the
+build, and its route of the tile has not yet ended without a violation.
 
 Power
 -----
