@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=filter,enable_new_lane",
-      "+test=runts,read_clear_same_edge",
+      "+test=runts,read_clear_same_edge,lane_sweep",
       "+test=bit_slip,read_clear_refused",
       "+test=reconfig",
       "+test=registers,read_clear",

@@ -109,6 +109,22 @@ class frame_source;
     gap(lane, gap_after);
   endfunction
 
+  // a frame of the given words, back to back
+  function void words_frame(int lane, bit [31:0] words [$]);
+    bit [63:0] running = 64'hCBF2_9CE4_8422_2325;
+    foreach (words[i]) begin
+      mdf_model_pkg::lane_word_t item;
+      item.data = words[i];
+      item.valid = 1;
+      item.sof = (i == 0);
+      item.eof = (i == words.size() - 1);
+      running = hash_step(running, item.data);
+      sent_prefix[running ^ 64'(i + 1)] = 1;
+      queue[lane].push_back(item);
+    end
+    sent[hash(words)] = lane;
+  endfunction
+
   function void random_frame(int lane);
     int choice = pick(100);
     int length;
@@ -359,6 +375,17 @@ module mdf_tb;
   int           move_new_words;
   bit [23:0]    move_last_serial;
 
+  // every port checked word by word against its lane in the lane sweep
+  localparam int SWEEP_FRAMES = 2;
+  localparam int SWEEP_LENGTH = 14;
+
+  bit           sweep_watch;
+  int           sweep_round;
+  bit [31:0]    sweep_base;
+  int           sweep_lane [PORTS];
+  int           sweep_frame [PORTS];
+  int           sweep_index [PORTS];
+
   // Every variable is set here, because gate-level runs fill the bench's own
   // state with random values or all ones before time 0.
   function automatic void clear_state();
@@ -449,6 +476,14 @@ module mdf_tb;
     move_old_words = 0;
     move_new_words = 0;
     move_last_serial = '0;
+    sweep_watch = 0;
+    sweep_round = 0;
+    sweep_base = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      sweep_lane[p] = 0;
+      sweep_frame[p] = 0;
+      sweep_index[p] = 0;
+    end
   endfunction
 
   // utilities
@@ -3143,6 +3178,106 @@ module mdf_tb;
     end
   endtask
 
+  // Word 4 names the lane, round and frame, and words 5, 9 and 10 hold what
+  // the decision reads, with group 0 in frame 0 and group 127 in frame 1. Any
+  // other word i of frame 0 is all ones where bit (i mod 4) of the lane number
+  // is set, and frame 1 inverts it, so that two lanes differ in every data bit
+  // of some word and each data bit of a lane is both 0 and 1.
+  function automatic bit [31:0] sweep_data(int lane, int round, int number, int index);
+    bit lane_bit = 1'((lane >> (index % 4)) & 1);
+    bit [31:0] fill = {32{lane_bit ^ (number % 2 == 1)}};
+    bit [31:0] destination = sweep_base + ((number % 2 == 1) ? 32'd127 : 32'd0);
+    case (index)
+      4: return {8'h5E, 4'(lane), 4'(round), 8'(number), fill[7:0]};
+      5: return {16'h0800, fill[15:0]};
+      9: return {fill[31:16], destination[31:16]};
+      10: return {destination[15:0], fill[15:0]};
+      default: return fill;
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    egress_word_t word;
+    bit [31:0] expected;
+    int lane;
+    if (tracking && sweep_watch) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!egr_valid[p])
+          continue;
+        word = {egr_data[32 * p +: 32], egr_valid[p], egr_start[p], egr_end[p], egr_error[p]};
+        lane = sweep_lane[p];
+        if (sweep_frame[p] >= SWEEP_FRAMES) begin
+          fail($sformatf("round %0d: port %0d on lane %0d sends %s after its lane's %0d frames",
+                         sweep_round, p, lane, mdf_predictor::show(word), SWEEP_FRAMES));
+          continue;
+        end
+        expected = sweep_data(lane, sweep_round, sweep_frame[p], sweep_index[p]);
+        if (word.data != expected || word.sof != (sweep_index[p] == 0) ||
+            word.eof != (sweep_index[p] == SWEEP_LENGTH - 1) || word.error)
+          fail($sformatf("round %0d: port %0d on lane %0d, frame %0d word %0d: %s, expected %08x",
+                         sweep_round, p, lane, sweep_frame[p], sweep_index[p],
+                         mdf_predictor::show(word), expected));
+        if (word.eof) begin
+          sweep_index[p] = 0;
+          sweep_frame[p]++;
+        end else begin
+          sweep_index[p]++;
+        end
+      end
+    end
+  end
+
+  // Any port can take any lane. Port p takes lane (p + r) mod 16 in round r, so
+  // that after 16 rounds every port has forwarded both frames of every lane.
+  task automatic test_lane_sweep();
+    mdf_model model;
+
+    // Writes of values already in place are left out to keep the run short,
+    // because every access takes about nine hclk cycles.
+    sweep_base = 32'hE5A0_0000;
+    reg_write(16'h0004, sweep_base);
+    model = predictor.lead();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        if (model.mask[p][32 * k +: 32] != '1)
+          reg_write(port_address(p, 8 + 4 * k), 32'hFFFF_FFFF);
+    reg_write(16'h0008, 32'h0000_FFFF);
+    wait_quiet();
+
+    sweep_watch = 1;
+    for (int round = 0; round < LANES; round++) begin
+      sweep_round = round;
+      for (int p = 0; p < PORTS; p++) begin
+        sweep_lane[p] = (p + round) % LANES;
+        sweep_frame[p] = 0;
+        sweep_index[p] = 0;
+        model = predictor.lead();
+        if (!model.cfg_enable[p] || model.cfg_lane[p] != 4'(sweep_lane[p]) ||
+            model.cfg_delay[p] != 0 || model.cfg_slip[p] != 0)
+          set_port(p, 1, sweep_lane[p], 0, 0);
+      end
+
+      // lane l starts l cycles late, so that two lanes differ in every marker
+      // and in the decision at some edge
+      for (int l = 0; l < LANES; l++) begin
+        source.gap(l, l);
+        for (int number = 0; number < SWEEP_FRAMES; number++) begin
+          bit [31:0] words [$];
+          for (int i = 0; i < SWEEP_LENGTH; i++)
+            words.push_back(sweep_data(l, round, number, i));
+          source.words_frame(l, words);
+        end
+      end
+      wait_quiet();
+
+      for (int p = 0; p < PORTS; p++)
+        if (sweep_frame[p] != SWEEP_FRAMES || sweep_index[p] != 0)
+          fail($sformatf("round %0d: port %0d on lane %0d sends %0d whole frames, expected %0d",
+                         round, p, sweep_lane[p], sweep_frame[p], SWEEP_FRAMES));
+    end
+    sweep_watch = 0;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3164,6 +3299,7 @@ module mdf_tb;
       "read_clear_fabric_reset": test_read_clear_fabric_reset();
       "enable_new_lane": test_enable_new_lane();
       "fabric_core_reset": test_fabric_core_reset();
+      "lane_sweep": test_lane_sweep();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
