@@ -136,15 +136,18 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        still answered OKAY.
      - high
      - ``hresetn`` is synchronous to ``hclk``, is used directly and is timed
-       at 1.25 ns like the other AHB inputs. It does not clear the register
-       bridge's echo of the core reset, so a fabric reset cannot hold the core
-       domain in reset after the core reset's release.
+       at 1.25 ns like the other AHB inputs.
      - ``fabric_reset`` (writes in the first and second ``hclk`` cycles after
        ``hresetn`` rises, each read back). Passes (B1, S11).
        ``fabric_core_reset`` (a write in the first cycle after ``hresetn``
        rises, after both power-up orders and after a fabric reset that
-       begins during a core reset or during its release, each read back).
-       Passes at both levels (B2).
+       begins during a core reset or during its release, each read back)
+       fails at both levels and is pending: ``hresetn`` clears the register
+       bridge's echo of the core reset, so the core side does not arm while
+       ``hresetn`` is low, and the first writes after it rises are answered
+       ERROR. Letting the echo follow the fabric side's view whatever
+       ``hresetn`` does passes it (B2) but leaves the bridge unknown after a
+       power-up core reset of four edges (four-state simulation).
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the

@@ -274,8 +274,10 @@ section "Four-state simulation").
      - top core registers at the third edge after the fall (fourth if the
        fall meets the first), tiles two edges later
      - top core registers from the third edge after the rise, tiles two
-       edges later, and seen by the fabric side within eight ``hclk`` cycles,
-       whether ``hresetn`` is high or low
+       edges later, and seen by the fabric side within eight ``hclk`` cycles
+       while ``hresetn`` is high. A fabric reset that meets the core reset
+       or its release delays it to some cycles after ``hresetn`` rises
+       (open, design review row 7).
    * - ``hresetn``
      - synchronous to ``hclk``, active low, timed as an AHB-Lite input
      - four rising edges of a running ``hclk``

@@ -352,10 +352,15 @@ These rules keep the bridge correct when one side is reset alone:
   synchronized copy of ``core_rst_n`` is low or the core side's armed flag,
   returned through a synchronizer as the ready flag, is low. It then answers
   ERROR, lowers the request, and echoes the reset to the core side through
-  one more synchronizer. ``hresetn`` does not clear the echo, so the core
-  side arms and the fabric side sees the release within the eight ``hclk``
-  cycles of *Interface of ambergris-mdf* (section "Core reset") even while
-  ``hresetn`` is low.
+  one more synchronizer. ``hresetn`` clears the echo, so while ``hresetn``
+  is low after a core reset the core side does not arm, and the release is
+  seen only some ``hclk`` cycles after ``hresetn`` rises. This misses the
+  eight-cycle rule of *Interface of ambergris-mdf* (section "Core reset")
+  when a fabric reset meets a core reset or its release (design review row
+  7). The echo cannot simply follow the fabric side's view whatever
+  ``hresetn`` does: at power-up that view is unknown for the first ``hclk``
+  edges, and after a core reset of four ``core_clk`` edges the core side
+  would arm on it.
 * The core side arms only after it has seen that echo and the request low.
   A request launched just as a core reset came is answered with ERROR. It
   reaches the core side before the echo, which leaves at least one ``hclk``

@@ -67,11 +67,13 @@ module mdf_reg_bridge (
 
   assign launch = hresetn && request && !req && core_ready_seen && !ack_seen;
 
-  // Tells the core side that req has been dropped for its reset. It is not
-  // cleared by a fabric reset, so the core side arms and the release is seen
-  // whatever hresetn does.
+  // tells the core side that req has been dropped for its reset
   always_ff @(posedge hclk) begin
-    reset_echo <= !core_ready_seen;
+    if (!hresetn) begin
+      reset_echo <= 1'b0;
+    end else begin
+      reset_echo <= !core_ready_seen;
+    end
   end
 
   // req is left alone by a fabric reset, so a request in flight finishes its
