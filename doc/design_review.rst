@@ -263,8 +263,8 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        SS and 359.9 ps at FF, and S1's is 311.3 to 357.4 ps at FF. ``src_`` to
        S1 has +206.5 ps of setup at SS and +2.4 ps of hold at FF, and T5 to
        ``egr_`` +429.9 ps of setup at SS and +46.2 ps of hold at FF. The
-       tile's ``egr_`` output delay is the derived 515.2 ps in the tile's ECO
-       (row 27).
+       tile's ``egr_`` output delay is the derived 515.2 ps in the tile's
+       constraints (row 27).
    * - 19
      - The top mesh was sized from the average bump current of the die. A
        tile draws about 2.3 W/mm² against 1.7 for the die, so a VDD bump over
@@ -378,14 +378,14 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        trunk existed. Derived as the specification asks, from the greatest
        T5 insertion, it is 515.2 ps.
      - low
-     - Taken in the tile's ECO, whose constraints and sign-off configuration
-       carry 515.2 ps, which is 330 ps plus the top's egress path of about
-       60 ps plus 125.2 ps, the insertion limit to T5 of 620 ps less the
-       reference of 494.8 ps at SS. The released constraints keep 370 ps.
+     - The tile's constraints, sign-off configuration and hand-off SDC carry
+       515.2 ps, which is 330 ps plus the top's egress path of about 60 ps
+       plus 125.2 ps, the insertion limit to T5 of 620 ps less the reference
+       of 494.8 ps at SS.
      - On the routed tile of run S11 timed with 515.2 ps, the ``egr_`` paths
        have +270.1 ps of setup at SS, against +415.3 ps at 370 ps, and
-       +50.1 ps of hold at FF, which the change does not move. Tile sign-off
-       and flat timing are judged on the changed tile.
+       +50.1 ps of hold at FF. S13's tile passes its slack check with
+       515.2 ps (+101.2 ps of setup at SS over all paths).
    * - 28
      - SLVT buffers in the top's clock trunk, proposed to give the FF
        insertion room under its 400 ps limit, leave the least S1 insertion at

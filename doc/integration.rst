@@ -580,8 +580,9 @@ open, and none fails a check.
    * - item
      - figure
      - for integration
-   * - the tile's ``egr_`` output delay is the derived 515.2 ps in the
-       tile's ECO, while the tile's SDC in the hand-off of S11 carries 370 ps
+   * - the tile's SDC in the hand-off of S11 carries an ``egr_`` output
+       delay of 370 ps; the derived 515.2 ps is in the constraints of the
+       release after it
      - +270.1 ps of setup at SS on the ``egr_`` paths of S11's routed tile at
        515.2 ps, and +429.9 ps in flat timing from T5 to the ``egr_`` pins
        (S11)

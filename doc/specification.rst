@@ -458,8 +458,8 @@ Tile floorplan
 --------------
 
 The tile is a 2:1 rectangle at 62% utilization. Its flip-flops are counted
-below from *Interface of ambergris-mdf*. Synthesis keeps 4,594 of the 4,618
-at ``EQ_DEPTH`` 2 (run S11). The word delay in force is limited to the depth,
+below from *Interface of ambergris-mdf*. Synthesis keeps 4,602 of the 4,626
+at ``EQ_DEPTH`` 2 (run S13). The word delay in force is limited to the depth,
 so in each equalizer its top bit is always zero and its two lower bits equal
 the tap-select bits for delays 1 and 2. Synthesis removes these 24 flip-flops
 as constant or duplicate, and function is unchanged.
@@ -516,20 +516,21 @@ as constant or duplicate, and function is unchanged.
      - 200
      - 200
    * - port state
-     - 8 × (filter state 2, crossbar frame 1, slip tail and its error 2)
-     - 40
-     - 40
+     - 8 × (filter state 2, crossbar frame and disabled 2, slip tail and
+       its error 2)
+     - 48
+     - 48
    * - register bus and reset
      - request 41, read data 32, reset stage 1
      - 74
      - 74
    * - total
      -
-     - 4,618
-     - 5,210
-   * - synthesized (S11 at depth 2, T1 at depth 4)
+     - 4,626
+     - 5,218
+   * - synthesized (S13 at depth 2; T1 at depth 4, before release 1.1)
      -
-     - 4,594
+     - 4,602
      - 5,202
 
 The slip history keeps 31 bits, because a slip of at most 31 never reaches the
@@ -537,10 +538,13 @@ top bit of the previous word. Each word of depth adds about 296 flip-flops and
 1,200 cells (run T1).
 
 The outline is derived from the synthesized netlist. The floorplan stage
-removes the synthesis buffers and sizes a 2:1 die so that the remaining cells
-fill 62% of the core, with a 1.08 um margin on every side that keeps the M5
-and M6 straps clear of the edge pins. This gives a core of 119.88 × 58.86 um
-and a die of 122.04 × 61.02 um (runs T2 and S11). The plan's outline was about
+removes the synthesis buffers. The die is the 2:1 outline in which the
+remaining cells of the RTL freeze's netlist filled 62% of the core, with a
+1.08 um margin on every side that keeps the M5 and M6 straps clear of the
+edge pins: a core of 119.88 × 58.86 um and a die of 122.04 × 61.02 um (runs
+T2 and S11). The outline is held there, because the top's floorplan is built
+around it, and release 1.1's netlist fills 62.1% of the core after placement
+(run S13). The plan's outline was about
 115 × 57 um at ``EQ_DEPTH`` 4 (111 × 55 um at 2), from 26,000 cells, taking
 the cells other than flip-flops at about 0.08 um² each. The tile holds 33,801
 cells at synthesis (run S11), because the kit's flip-flops have only an
@@ -1116,10 +1120,8 @@ from FF to SS (run S11). These rules follow:
   clock-to-output, the tile's T5 to pin path, the top's egress wire and its
   port buffer share about 430 ps. The tile's own ``egr_`` output delay is
   derived from it as 330 ps plus the top's egress path (about 60 ps) plus
-  those 125.2 ps, which is 515.2 ps. The tile's ECO carries 515.2 ps in its
-  constraints and its sign-off configuration, in place of the 370 ps that was
-  set before the top's trunk existed and that the released constraints keep.
-  On the routed tile of run S11, timed with 515.2 ps and its extracted
+  those 125.2 ps, which is 515.2 ps. The tile's constraints, sign-off
+  configuration and hand-off SDC carry 515.2 ps. On the routed tile of run S11, timed with 515.2 ps and its extracted
   parasitics, the ``egr_`` paths have +270.1 ps of setup at SS (+415.3 ps at
   370 ps) and +50.1 ps of hold at FF, which the change does not move, so the
   tile meets the derived budget as built. Flat timing reads the whole path at
@@ -1152,10 +1154,10 @@ stage of a synchronizer.
      - flip-flops a chain
      - run
    * - tile
-     - 4,594
+     - 4,602
      - 16
      - 287 to 288
-     - S11
+     - S13
    * - top
      - 2,092
      - 8
@@ -1188,7 +1190,7 @@ nearest the estimate of 26,000 cells. Even at 2 the tile is 30% above the
 estimate, for the reasons given under "Tile floorplan", and each word of
 depth adds about 1,200 cells. Function was neither padded nor cut to reach a
 size. The flip-flop counts of run T1 come from before the word delay in force
-was limited to the depth, which leaves 4,594 at depth 2.
+was limited to the depth, which leaves 4,602 at depth 2 (run S13).
 
 .. list-table::
    :header-rows: 1

@@ -400,3 +400,25 @@ holds the figures of the last recorded sign-off run.
      - 32 spare groups, 576 cells (1.13%), each kind within 15.1 um, 33 patch cells, no released cell moved
      - ``70c8318`` with ``eco/read_clear.patch``
      - ``e5_eco_route.rst``
+   * - S12
+     - tile
+     - stopped in sign-off: die 123.12 x 61.56 um over the 7,450 um2 goal
+     - +99.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 123.12 x 61.56 um, 34,837 cells, 61.0% placed
+     - ``72a1d68``
+     - ``s12_s13_release_1_1.rst``
+   * - S13
+     - tile (release 1.1)
+     - sign-off: every check passes but record (wire length against S11's); run stopped before the top
+     - +101.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 122.04 x 61.02 um, 34,774 cells, 62.1% placed, 65.1% routed
+     - ``0554c09``
+     - ``s12_s13_release_1_1.rst``

@@ -23,87 +23,58 @@ records are in [runs/](runs/index.rst).
 
 ## Release 1.1 (in progress)
 
-Release 1.1 is release 1.0 changed as an ECO on its routed databases, not
-implemented again. It holds one change request and spare cells for later
-metal-only fixes:
+Release 1.1 is laid out again from its RTL with the flow of release 1.0, not
+as an ECO on release 1.0's layout. Against release 1.0 it holds:
 
-- A read of `PORT_FORWARDED` or `PORT_CUT` that is answered OKAY returns the
-  count and clears the counter at the edge at which it is performed, so
-  software can sum counts over time (interface manual, "Counters";
-  specification, "Counter reads"). A write still clears.
-- Spare cells at both levels, about 1% of each level's cell area on a regular
-  grid, inputs on tie cells and outputs open (integration notes, "Spare
-  cells").
-- The tile's `egr_` output delay at the derived 515.2 ps (design review row
-  27).
+- Read-and-clear counters: a read of `PORT_FORWARDED` or `PORT_CUT` that is
+  answered OKAY returns the count and clears the counter at the edge at which
+  it is performed, so software can sum counts over time (interface manual,
+  "Counters"; specification, "Counter reads"). A write still clears.
+- A port enabled and moved to another lane by one `PORT_CONFIG` write sends
+  the new lane's frames from the start captured at the enabling edge, and
+  never a frame of the old lane (interface manual, "Port settings"; design
+  review row 22).
+- The tile's `egr_` output delay at the derived 515.2 ps (specification,
+  "Timing budgets"; design review row 27).
+- The tile's die held at the outline of RTL freeze, 122.04 x 61.02 um.
 
-The frozen design stays as released, so that make rebuilds release 1.0's
-databases: `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` are those of
-release 1.0, and the released RTL is `rtl/` itself, unchanged since the RTL
-freeze at commit `70c8318` (`git diff 70c8318 -- rtl` prints nothing in a
-clean clone). The change lives in `eco/`:
+The layout carries no spare cells. The ECO stage that made the read-and-clear
+change on release 1.0's routed databases and added spare cells
+(`eco/change.tcl`, `eco/route.tcl`, `eco/procs.tcl`, the patch
+`eco/read_clear.patch`, its make file `eco/eco.mk` and its sign-off
+configurations in `eco/signoff/`) stays in the tree outside the build and CI.
+It runs at commit `a81d8f0` (`make eco-tile`, `make eco-top`), where its
+tile route ended with one violation (trials E3 to E5, records in
+runs/e3_eco_trial.rst, runs/e4_eco_route.rst and runs/e5_eco_route.rst).
 
-- `eco/read_clear.patch` changes the RTL, the reference model and the bench;
-  make applies it to a copy in `build/eco/source`, whose `design.json` names
-  the copy.
-- `eco/change.tcl` reads release 1.0's routed and repaired database of each
-  level, removes the tile's old counter clears with the gates that drove only
-  them, builds the new clears from the request registers, and adds the spare
-  cells, each with a tie cell of its own. New cells take free sites where the
-  released wires leave their pins reachable, with every released cell left
-  in place; a spare flip-flop, which has M2 shapes of its own, takes the
-  sites where they meet the fewest released nets, and those nets are routed
-  again. Only the nets that the change touches are routed, in sessions of
-  their own (`eco/route.tcl`): every other routed net keeps its wire as an
-  ordinary net whose guides are cleared, which the router neither moves nor
-  routes again but sees with all its rules, and the clock nets with a
-  non-default rule are held as special wiring (the router's patches
-  included). The router's own check of the whole block then judges the new
-  wires against the released route: a routed net with a new violation is
-  routed again with a routing obstruction over the place, and a held net is
-  routed again only where an obstruction would cover a pin. The frozen
-  repair, fill, GDS and view scripts then run on `build/eco`.
-- `signoff/mdf_tile_eco.toml` and `signoff/mdf_top_eco.toml` sign release
-  1.1 off with the same limits, a `[frozen]` table against release 1.0's
-  database, and the tile's new egress budget. The equivalence check judges
-  the ECO netlist against the changed RTL, synthesized only as its reference.
+Status: release 1.1 is not made. Its tile is laid out and passes every
+sign-off check with the release bars but the record check (run S13, record
+in runs/s12_s13_release_1_1.rst); its top is not laid out, so nothing of
+release 1.1 is signed off.
 
-`make signoff` (and `make release`) builds release 1.0's tile and top with
-the frozen flow, then the ECO of both levels, their sign-off, the hand-off
-and the project's own checks on release 1.1's databases.
+| target | limit | S13 tile (`0554c09`) | S11 tile (release 1.0) |
+|---|---|---|---|
+| tile sign-off, release bars | SIGNOFF PASS | 27 checks pass; record fails (wire 170,524 um against S11's 161,281 um) | SIGNOFF PASS |
+| setup / hold, routed | 0 or better | +101.2 ps SS / +6.0 ps FF | +98.3 / +4.5 ps |
+| die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | the same |
+| utilization | 62% placed, within a point | 62.1% placed, 65.1% routed | 61.1%, 64.2% |
+| static IR drop, power virus | share of 0.4% | 0.238% at 15.96 mW | 0.190% at 16.02 mW |
+| DRC, LVS, equivalence, gate-level simulation | clean, pass | clean, pass | clean, pass |
+| cells, flip-flops | | 34,774, 4,602 | 34,389, 4,594 |
 
-Status: release 1.1 is not made, and nothing of it is signed off. No whole
-run of it has been made. The change stage was tried at both levels on release
-1.0's databases, rebuilt by the frozen flow in a working build (trials E3 to
-E5, records in runs/e3_eco_trial.rst, runs/e4_eco_route.rst and
-runs/e5_eco_route.rst). In its last attempt (E5, the stage as on main):
+S12, the first release run (`72a1d68`), sized the tile's die from its cell
+area and came out at 123.12 x 61.56 um (7,579 um2, over the goal), so it was
+stopped; `0554c09` holds the die at the outline of RTL freeze. S13 was
+stopped after the tile's sign-off because the top's RTL changed after its
+commit (the register bridge, below) and its top could not reach sign-off
+within the session. S13's tile carries release 1.1's tile RTL.
 
-- Route: every unchanged net keeps its wire without guides, where the router
-  sees all its rules. The top's route adds no violation by the router's
-  check of the whole block (its stage then still failed on 6 router markers
-  against held clock wiring, which the check of the real wiring does not
-  find and which no longer count). The tile's first route adds 10, and two more
-  rounds leave 1: an end-of-line keep-out inside the tie net of one spare
-  AOI21 gate, over its pins, which the rounds cannot clear. The tile's
-  stage was stopped there, so release 1.1 has no tile database yet. With the
-  unchanged nets held as special wiring (E4 and E5's first attempts) the
-  router did not see their corner and end-of-line rules, and 170 to 183 new
-  violations stayed on the tile.
-- Placement: no released cell moves. Tile: 32 groups, 576 spare cells and
-  50.9 um2 (1.13% of the released cell area), 33 patch cells, 17 gates
-  removed, utilization 63.9% before and 64.4% after, each kind within 11.5
-  to 15.1 um of every point (about 15 um asked). Top: 18 groups, 324 cells
-  and 28.6 um2 (1.04%), each kind within 26.2 to 28.3 um of every point of
-  the strip (about 30 um asked).
-- The spare flip-flops' own M2 sends held nets to be routed again: 89 on the
-  tile and 17 on the top, three of them spine nets, all named in the change
-  report.
-
-No sign-off, hand-off or own check of release 1.1 has passed, so the ECO
-report against release 1.0 (cells added, removed, resized and moved, nets
-routed again, and each sign-off figure before and after, from
-`scripts/release_figures.py compare runs/release_1.0_figures.csv`) is not yet
-written.
+The mend of the register bridge's reset echo (`72a1d68`) made the bench test
+`fabric_core_reset` pass but left the bridge unknown after a power-up core
+reset of four edges (four-state simulation), and in two-state terms able to
+arm on power-up values; `8d5bd8d` takes it back, and the test is a listed
+miss in `signoff/pending` with the mutant and coverage checks that need
+every run to pass.
 
 ## Release 1.0 (previous release)
 
@@ -115,15 +86,12 @@ release bars** (tile 27 checks, top 29), the top built on that run's tile.
 Flat timing of both levels passes in both modes at SS and FF, the hand-off
 reads back in full, and every check of the project's own passes.
 
-The commits on main after `291f124` change documents and run records, one
-comment in the top's grid script, the ECO stage's date on a database that it
-writes unchanged (`ec9099e`, so that make does not run the stage again), and
-VDD and VSS pg_pins in the top's timing views (`3dbfc4a`). No whole run has
-been made of them.
+A clean clone of `291f124` rebuilds release 1.0 with `make release`.
 
 ## Targets and results
 
-Figures from run S11 (commit `291f124`, RTL of commit `70c8318`).
+Release 1.0's figures, from run S11 (commit `291f124`, RTL of commit
+`70c8318`). Release 1.1's figures so far are in its section.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -170,36 +138,38 @@ checks 19 minutes.
 
 ## RTL freeze
 
-RTL freeze is declared at the RTL of commit `70c8318`, unchanged since. From
-here an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at the RTL of commit `70c8318`. From there an RTL
+change needs a reason from a report, a review or a failing test. Release
+1.1's RTL adds the read-and-clear counters, a change request, and mends the
+crossbar's lane in force after an enable and the register bridge's echo of
+the core reset, each found by a failing test (design review rows 22 and 7).
 
 ## Closed and open
 
 Closed for release 1.1 (commit named):
 
 - The read-and-clear change in the interface manual, the specification, the
-  reference model, the RTL and the bench (`eco/read_clear.patch`), and its
-  review case by case (design review rows 29 to 33). Before the review's
-  tests were added, every bench run passed at both levels, with mutants 30 of
-  30 and 20 of 20 at both levels and coverage above 90% (CI dry run of
-  `3dfbce3`).
-- The build of release 1.1 as an ECO on release 1.0's databases with the
-  frozen sources and flow left as released (`283fa5b`), its own sign-off
-  configurations, and release 1.0's figures kept for the change's report.
-- Spare-cell lists in the hand-off with their read-back, and the SLVT share
-  and scan shift simulation leaving out true spares, each shown failing on its
-  bad cases on scratch databases with spare cells (`3dfbce3`).
-- `make grid-doc` writes its working files only inside its output folder
-  (`3dfbce3`).
-- Design review row 30: the interface manual misdescribed release 1.0's
-  register bridge, which raises a request only once the previous request's
-  acknowledge is seen low. The manual ("Fabric reset", "Counters") and the
-  specification ("Register bridge", "Counter reads") now give the edge at
-  which the request is raised, and the review's fabric-reset test predicts
-  each of its 64 cut reads from that rule. Every bench run of release 1.1
-  passes at both levels, with mutants 30 of 30 and 20 of 20 at both levels
-  and coverage 95.1% / 93.3% (tile) and 97.5% / 96.7% (top), lines /
-  branches, in a working clone of this change; `signoff/pending` is empty.
+  reference model, the RTL and the bench, and its review case by case
+  (design review rows 29 to 33, row 30's wording of the bridge's raise rule
+  included).
+- The crossbar's lane in force after a write that enables a port and moves
+  its lane, mended in the RTL and the reference model (`72a1d68`). The bench
+  test `enable_new_lane` fails on the RTL before the mend (old-lane words
+  sent) and passes after it at both levels, and so does the tile bench's
+  case `enable_new_lane` at the tile's own pins (`7f1a3c9`).
+- `lane_sweep` puts every port on every lane with data that drives every bit
+  both ways (`84e3e48`); it catches the two crossbar mutants that the bench
+  let live on the mended RTL (B2).
+- Documents: the interface manual's port settings, filter, core and fabric
+  reset, slave and tile register bus rules (the row 7 miss below excepted),
+  at most eight wait states (seven after an idle cycle) derived from the RTL
+  path in the specification, and the scan section's results of S11
+  (`d9aa536`).
+- The tile's `egr_` output delay is the derived 515.2 ps in its constraints,
+  sign-off configuration and hand-off SDC (design review row 27).
+- `make grid-doc` writes its working files only inside its output folder.
+- The tile's die is held at 122.04 x 61.02 um (`0554c09`), after S12's tile
+  came out at 7,579 um2 against the goal of 7,450 um2.
 
 Closed for release 1.0 (run S11 unless named):
 
@@ -234,15 +204,21 @@ Closed for release 1.0 (run S11 unless named):
 
 Open:
 
-- Release 1.1 (see its section): no whole run. The tile's change route ends
-  with one end-of-line keep-out inside a spare gate's tie net that its rounds
-  cannot clear (E5); the top's routes clean. The spare flip-flops' own M2
-  sends 89 held tile nets and 17 held top nets (three of them spine nets) to
-  be routed again. The frozen repair stage after the top's change repairs on
-  release 1.0's own +2.4 ps of hold (its trigger is 6 ps), and its route did
-  not converge in E4 (50, then 175 violations); it has not been run on E5's
-  top. Neither ECO configuration has passed sign-off past the bench, and
-  `runs/signoff.csv` has no row for them yet.
+- Release 1.1 has no whole run: the top is not laid out, and no flat timing,
+  hand-off, IR of both levels or own check has run on release 1.1's
+  databases. Next: `make release` in a clean clone of main, started early in
+  a session (S13's tile took 95 minutes of detailed route on 8 threads,
+  against 39 in S11). The record check then needs `signoff run --record`
+  on the new databases, since `runs/signoff.csv` holds S11's figures.
+- Design review row 7: after a fabric reset that meets a core reset or its
+  release, the first writes after `hresetn` rises are answered ERROR
+  (`fabric_core_reset`, pending at both levels with the mutant and coverage
+  checks), against the interface manual's "Core reset" and "Fabric reset".
+  A mend must keep the bridge known at power-up (above).
+- Spare cells: this layout holds none. The ECO stage that places them, run
+  at `a81d8f0`, left one end-of-line keep-out inside a spare gate's tie net
+  on the tile (E5), and its top repair after the change did not converge in
+  E4.
 - The read-and-clear change under resets: a fabric reset alone that abandons
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
@@ -251,11 +227,14 @@ Open:
   flat hold +2.4 ps, both on `src_data[498]` into lane 15's S1.
 - The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor
   (release 1.0).
-- The tile's `egr_` output delay is 515.2 ps in release 1.1's constraints
-  (design review row 27); release 1.0's stay at 370 ps. On release 1.0's tile
-  the egress paths have +270.1 ps of setup at SS against 515.2 ps.
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
+- The sign-off's bench check does not run the tile bench's extra cases
+  (`enable_new_lane` at the tile's pins among them); its coverage and mutant
+  checks do.
+- The bench's runs take 87 to 88 s in all at each level, against the sign-off
+  tool's note of 40 s (about 70 s before the new tests), which makes
+  gate-level simulation and mutants slow.
 
 ## Tools
 
@@ -270,18 +249,18 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run --only lock,design,bench` at both levels on release
-1.0's frozen sources and on release 1.1's patched copy. `.ci/run` runs `make
-ci`, which adds the mutants and coverage of both levels on release 1.1's
-sources, the four-state simulation on them, the tile's flow through placement
-with its constraint, placement, supply and floorplan checks (`tile-ci`), and
-`signoff run --early` on the placed tile and on the top synthesized against
-the placed tile's views (`top-ci`). The CI dry run of commit `4bc3391` passed
-in 12 minutes on this machine, beside a layout run; release 1.1's mutants were
-30 of 30 and 20 of 20 at both levels (the tile's control mutants 19 of 20 by
-its own bench alone, as in release 1.0), and its coverage 95.1% of lines and
-93.3% of branches at the tile, 97.5% and 96.7% at the top. Every bench run of
-both releases passes at both levels.
+It runs `signoff run --only lock,design,bench` at both levels. `.ci/run`
+runs `make ci`, which adds the mutants and coverage of both levels, the
+four-state simulation, the tile's flow through placement with its
+constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
+run --early` on the placed tile and on the top synthesized against the
+placed tile's views (`top-ci`). The CI dry run of commit `8d5bd8d` passed in
+14 minutes on this machine. Its bench, mutant and coverage checks end OPEN
+on the rows of `signoff/pending` (design review row 7); every other bench
+run passes at both levels, and the four-state simulation passes. Without
+that run, the top's mutants were 30 of 30 and 20 of 20 with `lane_sweep` on
+`84e3e48`, the tile's 30 of 30 and 19 of 20 by its own bench alone (B2), and
+the tile's coverage 95.2% of lines and 93.4% of branches (B2).
 
 ## Build
 
@@ -293,12 +272,12 @@ first build. A stage reruns when the content of its inputs changes.
 | `make tile` | the tile from RTL to GDS, views, IR estimate and pictures (about 51 minutes on 8 threads) |
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make top-all` | the top through placement over the routed tile's views, IR estimate and pictures |
+| `make top` | the top from RTL to GDS over the routed tile's views, its views and pictures |
 | `make top-bumps-config` | writes the bump feed points derived from the die into the top's sign-off configuration |
-| `make eco-tile`, `make eco-top` | release 1.1: the change on release 1.0's routed database of each level, repair, fill, GDS, views and pictures in `build/eco` |
-| `make eco-tile-signoff`, `make eco-top-signoff` | release 1.1's sign-off of each level |
-| `make signoff` | release 1.0's levels with the frozen flow, release 1.1's ECO and sign-off at both levels, the hand-off and the project's own checks |
+| `make top-signoff` | the top's whole sign-off run |
+| `make signoff` | both levels through sign-off, the hand-off and the project's own checks |
 | `make release` | the same run with the sign-off tool's release bars (`signoff run --release`) at both levels |
-| `make handoff` | hand-off views of release 1.1 at both levels, with the spare-cell lists, with the supply-net DEF, per-instance IR, manifest and read-back |
+| `make handoff` | hand-off views of both levels with the supply-net DEF, per-instance IR, manifest and read-back |
 | `make ir-handoff RUN=name` | per-instance static IR of the tile, the top and the die on both rails, with summaries |
 | `make grid-doc RUN=name` | the specification's section on the power grid as built, from the final databases |
 | `make integration-doc RUN=name` | the generated pin and clock tables of the integration notes |
