@@ -47,10 +47,12 @@ It runs at commit `a81d8f0` (`make eco-tile`, `make eco-top`), where its
 tile route ended with one violation (trials E3 to E5, records in
 runs/e3_eco_trial.rst, runs/e4_eco_route.rst and runs/e5_eco_route.rst).
 
-Status: release 1.1 is not made. Its tile is laid out and passes every
-sign-off check with the release bars but the record check (run S13, record
-in runs/s12_s13_release_1_1.rst); its top is not laid out, so nothing of
-release 1.1 is signed off.
+Status: release 1.1 is not made. Its tile is laid out (run S13, record in
+runs/s12_s13_release_1_1.rst): with the release bars it passes every sign-off
+check but the record check, which held it to release 1.0's figures, and a
+sign-off of the same database with `--record` then ended in SIGNOFF PASS (27
+checks) and wrote the tile's rows of `runs/signoff.csv`. Its top is not laid
+out, so release 1.1 is not signed off at both levels.
 
 | target | limit | S13 tile (`0554c09`) | S11 tile (release 1.0) |
 |---|---|---|---|
@@ -208,8 +210,9 @@ Open:
   hand-off, IR of both levels or own check has run on release 1.1's
   databases. Next: `make release` in a clean clone of main, started early in
   a session (S13's tile took 95 minutes of detailed route on 8 threads,
-  against 39 in S11). The record check then needs `signoff run --record`
-  on the new databases, since `runs/signoff.csv` holds S11's figures.
+  against 39 in S11). `runs/signoff.csv` holds S13's tile and S11's top, so
+  the top's record check then needs `signoff run --record` on its new
+  database.
 - Design review row 7: after a fabric reset that meets a core reset or its
   release, the first writes after `hresetn` rises are answered ERROR
   (`fabric_core_reset`, pending at both levels with the mutant and coverage
