@@ -195,9 +195,10 @@ Closed for release 1.0 (run S11 unless named):
   S11 (`make handoff`, run by `make signoff`). The power grid as built, the
   per-instance IR summaries and the integration notes come from S11's
   databases.
-- Record: `runs/signoff.csv` holds S11's figures, written by `signoff run
-  --record` at both levels on S11's databases.
-- `signoff/pending` is empty.
+- Record: `runs/signoff.csv` was written from S11's databases by `signoff
+  run --record` at both levels; its top rows are still S11's (its tile rows
+  are now S13's).
+- `signoff/pending` was empty at release 1.0.
 - The tile's 4,594 flip-flops against the 4,618 counted from the RTL:
   in each equalizer the word delay in force is limited to the depth, so its
   top bit is constant and its two lower bits equal two tap-select bits, and
