@@ -32,6 +32,7 @@ module mdf_reg_bridge (
   logic        reset_echo;
   logic        reset_echo_synced;
   logic        reset_echo_seen;
+  logic [2:0]  settle;
 
   logic [12:2] hold_addr;
   logic        hold_write;
@@ -67,13 +68,12 @@ module mdf_reg_bridge (
 
   assign launch = hresetn && request && !req && core_ready_seen && !ack_seen;
 
-  // tells the core side that req has been dropped for its reset
+  // Tells the core side that req has been dropped for its reset. req falls at
+  // the same edge, from the same view, so an echo that is high means req is
+  // low. hresetn leaves it alone: the core side arms while the fabric side is
+  // held in reset, and the release is seen whatever hresetn does.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      reset_echo <= 1'b0;
-    end else begin
-      reset_echo <= !core_ready_seen;
-    end
+    reset_echo <= !core_ready_seen;
   end
 
   // req is left alone by a fabric reset, so a request in flight finishes its
@@ -132,6 +132,25 @@ module mdf_reg_bridge (
   // so the request reaches this side first, while it is not yet armed.
   assign start = armed && req_seen && !busy && !ack;
 
+  // With both clocks running from power-up, the fabric side's view of the
+  // core domain, and so the echo, holds power-up values until the third hclk
+  // edge, at most 7.5 ns after the clocks start, while the core side can leave
+  // its first reset at its seventh core_clk edge (four edges of core_rst_n low
+  // and two synchronizer stages). The core side therefore arms at the sixth
+  // edge after its reset ends at the earliest. The echo that it then sees was
+  // taken by u_echo_sync at the third edge after the reset ended, at least
+  // nine core_clk periods (8.5 ns) after the clocks started, so it is never a
+  // power-up value. After a later core reset this adds at most six core_clk
+  // cycles to the release, and only when the echo is already high as the
+  // reset ends.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle <= 3'd0;
+    end else if (settle != 3'd6) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       reset_echo_seen <= 1'b0;
@@ -145,7 +164,7 @@ module mdf_reg_bridge (
     end else begin
       access <= start;
       reset_echo_seen <= reset_echo_synced;
-      if (reset_echo_seen && !req_seen) begin
+      if (settle == 3'd6 && reset_echo_seen && !req_seen) begin
         armed <= 1'b1;
       end
       if (start) begin
