@@ -142,12 +142,11 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        ``fabric_core_reset`` (a write in the first cycle after ``hresetn``
        rises, after both power-up orders and after a fabric reset that
        begins during a core reset or during its release, each read back)
-       fails at both levels and is pending: ``hresetn`` clears the register
-       bridge's echo of the core reset, so the core side does not arm while
-       ``hresetn`` is low, and the first writes after it rises are answered
-       ERROR. Letting the echo follow the fabric side's view whatever
-       ``hresetn`` does passes it (B2) but leaves the bridge unknown after a
-       power-up core reset of four edges (four-state simulation).
+       passes at both levels on the RTL of release 1.1: the register
+       bridge's echo of the core reset is not cleared by ``hresetn``, so the
+       core side arms while the fabric side is held in reset, and it arms
+       from the sixth ``core_clk`` edge after its reset ends, so that it
+       never sees a power-up echo (four-state simulation, both runs pass).
    * - 8
      - Frames with no start or no decision of their own passed every filter.
        A frame in flight when the core reset ended sent its tail past the

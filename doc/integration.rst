@@ -275,9 +275,7 @@ section "Four-state simulation").
        fall meets the first), tiles two edges later
      - top core registers from the third edge after the rise, tiles two
        edges later, and seen by the fabric side within eight ``hclk`` cycles
-       while ``hresetn`` is high. A fabric reset that meets the core reset
-       or its release delays it to some cycles after ``hresetn`` rises
-       (open, design review row 7).
+       whether ``hresetn`` is high or low
    * - ``hresetn``
      - synchronous to ``hclk``, active low, timed as an AHB-Lite input
      - four rising edges of a running ``hclk``

@@ -352,16 +352,22 @@ These rules keep the bridge correct when one side is reset alone:
   synchronized copy of ``core_rst_n`` is low or the core side's armed flag,
   returned through a synchronizer as the ready flag, is low. It then answers
   ERROR, lowers the request, and echoes the reset to the core side through
-  one more synchronizer. ``hresetn`` clears the echo, so while ``hresetn``
-  is low after a core reset the core side does not arm, and the release is
-  seen only some ``hclk`` cycles after ``hresetn`` rises. This misses the
-  eight-cycle rule of *Interface of ambergris-mdf* (section "Core reset")
-  when a fabric reset meets a core reset or its release (design review row
-  7). The echo cannot simply follow the fabric side's view whatever
-  ``hresetn`` does: at power-up that view is unknown for the first ``hclk``
-  edges, and after a core reset of four ``core_clk`` edges the core side
-  would arm on it.
-* The core side arms only after it has seen that echo and the request low.
+  one more synchronizer. The echo is registered from the same view, at the
+  same edge, as the request's fall, so a high echo means the request is low.
+  ``hresetn`` does not clear it, so the core side arms while the fabric side
+  is held in reset, and the end of a core reset is seen within eight
+  ``hclk`` cycles whether ``hresetn`` is high or low.
+* The core side arms only after it has seen that echo and the request low,
+  and not before the sixth ``core_clk`` edge after its reset ends, which a
+  three-bit count cleared by the core reset marks. With both clocks running
+  from power-up, the fabric side's view, and so the echo, may hold power-up
+  values until the third ``hclk`` edge, at most 7.5 ns after the clocks
+  start. The core side leaves its first reset at its seventh edge at the
+  earliest, so the echo that it can first arm on was taken at least nine
+  ``core_clk`` periods (8.5 ns) after the clocks started. The count adds up
+  to six ``core_clk`` cycles to a release, and only when the echo is
+  already high as the reset ends, as it is after a core reset longer than
+  the echo's round trip.
   A request launched just as a core reset came is answered with ERROR. It
   reaches the core side before the echo, which leaves at least one ``hclk``
   cycle later and passes one register more, so it is never performed.

@@ -34,6 +34,12 @@ as an ECO on release 1.0's layout. Against release 1.0 it holds:
   the new lane's frames from the start captured at the enabling edge, and
   never a frame of the old lane (interface manual, "Port settings"; design
   review row 22).
+- After a fabric reset that meets a core reset or its release, a transfer
+  in the first cycle after `hresetn` rises is served: the register bridge's
+  echo of the core reset is not cleared by `hresetn`, and the core side arms
+  from the sixth `core_clk` edge after its reset ends, so that it never arms
+  on a power-up value (interface manual, "Core reset" and "Fabric reset";
+  specification, "Register bridge"; design review row 7).
 - The tile's `egr_` output delay at the derived 515.2 ps (specification,
   "Timing budgets"; design review row 27).
 - The tile's die held at the outline of RTL freeze, 122.04 x 61.02 um.
@@ -71,12 +77,12 @@ stopped after the tile's sign-off because the top's RTL changed after its
 commit (the register bridge, below) and its top could not reach sign-off
 within the session. S13's tile carries release 1.1's tile RTL.
 
-The mend of the register bridge's reset echo (`72a1d68`) made the bench test
-`fabric_core_reset` pass but left the bridge unknown after a power-up core
-reset of four edges (four-state simulation), and in two-state terms able to
-arm on power-up values; `8d5bd8d` takes it back, and the test is a listed
-miss in `signoff/pending` with the mutant and coverage checks that need
-every run to pass.
+The register bridge's mend is `8790f56`. The echo alone (`72a1d68`) made the
+bench test `fabric_core_reset` pass but failed the four-state power-up run
+(core reset of four edges), so `8d5bd8d` took it back; `8790f56` adds the
+core side's count of six `core_clk` edges, and with it `fabric_core_reset`
+passes at both levels and the four-state simulation passes both runs. With a
+count of 0 or 1 the four-state power-up run fails; at 2 it passes.
 
 ## Release 1.0 (previous release)
 
@@ -163,7 +169,7 @@ Closed for release 1.1 (commit named):
   both ways (`84e3e48`); it catches the two crossbar mutants that the bench
   let live on the mended RTL (B2).
 - Documents: the interface manual's port settings, filter, core and fabric
-  reset, slave and tile register bus rules (the row 7 miss below excepted),
+  reset, slave and tile register bus rules,
   at most eight wait states (seven after an idle cycle) derived from the RTL
   path in the specification, and the scan section's results of S11
   (`d9aa536`).
@@ -172,6 +178,10 @@ Closed for release 1.1 (commit named):
 - `make grid-doc` writes its working files only inside its output folder.
 - The tile's die is held at 122.04 x 61.02 um (`0554c09`), after S12's tile
   came out at 7,579 um2 against the goal of 7,450 um2.
+- The register bridge after a fabric reset that meets a core reset or its
+  release (design review row 7, `8790f56`): the bench test
+  `fabric_core_reset` passes at both levels, with `bridge_race` and every
+  other run, and the four-state simulation passes.
 
 Closed for release 1.0 (run S11 unless named):
 
@@ -214,11 +224,6 @@ Open:
   against 39 in S11). `runs/signoff.csv` holds S13's tile and S11's top, so
   the top's record check then needs `signoff run --record` on its new
   database.
-- Design review row 7: after a fabric reset that meets a core reset or its
-  release, the first writes after `hresetn` rises are answered ERROR
-  (`fabric_core_reset`, pending at both levels with the mutant and coverage
-  checks), against the interface manual's "Core reset" and "Fabric reset".
-  A mend must keep the bridge known at power-up (above).
 - Spare cells: this layout holds none. The ECO stage that places them, run
   at `a81d8f0`, left one end-of-line keep-out inside a spare gate's tie net
   on the tile (E5), and its top repair after the change did not converge in
