@@ -264,12 +264,12 @@ four-state simulation, the tile's flow through placement with its
 constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
 run --early` on the placed tile and on the top synthesized against the
 placed tile's views (`top-ci`). The CI dry run of commit `8d5bd8d` passed in
-14 minutes on this machine. Its bench, mutant and coverage checks end OPEN
-on the rows of `signoff/pending` (design review row 7); every other bench
-run passes at both levels, and the four-state simulation passes. Without
-that run, the top's mutants were 30 of 30 and 20 of 20 with `lane_sweep` on
-`84e3e48`, the tile's 30 of 30 and 19 of 20 by its own bench alone (B2), and
-the tile's coverage 95.2% of lines and 93.4% of branches (B2).
+14 minutes on this machine (before the register bridge's mend). On `8790f56`
+(run B3, outside CI) the bench passes at both levels with every run,
+`signoff/pending` is empty, the mutants are 30 of 30 and 20 of 20 in control
+at both levels (the tile's with its extra bench), coverage is 97.5% of lines
+and 96.8% of branches at the top and 95.2% and 93.4% at the tile, and the
+four-state simulation passes both runs.
 
 ## Build
 
