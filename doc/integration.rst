@@ -258,7 +258,12 @@ alone and in either order (*Specification of ambergris-mdf*, section
 "Integration notes"). At power-up both resets must be asserted, because
 without the fabric reset the slave's outputs are unknown and an unknown
 request reaches the core domain (*Scan shift and four-state simulation*,
-section "Four-state simulation").
+section "Four-state simulation"). Both clocks must run from power-up while
+the resets are asserted: the register bridge's core side waits six
+``core_clk`` edges after its reset ends before it looks at the fabric side's
+echo, which covers the fabric side's first three ``hclk`` edges only when
+``hclk`` runs from the start (*Specification of ambergris-mdf*, section
+"Register bridge").
 
 .. list-table::
    :header-rows: 1

@@ -203,6 +203,14 @@ each of them outside a transfer.
      - both fail, as they must: ``egr_valid`` is unknown from core cycle 5
        and from core cycle 11
 
+The power-up run also needs the register bridge's core side to wait six
+``core_clk`` edges after its reset ends before it arms (*Specification of
+ambergris-mdf*, section "Register bridge"). In copies of the bridge with that
+count at 0 or at 1, run by hand with ``tb/four_state/run.sh`` on the RTL of
+release 1.1, the power-up run fails: the core side arms on the fabric side's
+echo while it still holds power-up values, and ``egr_valid`` and the other
+egress outputs are unknown from core cycle 15. With the count at 2 it passes.
+
 Without any fabric reset the slave's outputs are unknown, and the egress
 outputs become unknown a few cycles later as well, because an unknown request
 crosses the bridge and is performed in the core domain.
