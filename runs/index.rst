@@ -422,3 +422,36 @@ holds the figures of the last recorded sign-off run.
      - 122.04 x 61.02 um, 34,774 cells, 62.1% placed, 65.1% routed
      - ``0554c09``
      - ``s12_s13_release_1_1.rst``
+   * - B3
+     - both
+     - testbench, mutants and coverage on the mended register bridge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``8790f56``
+     - ``s14_release_1_1.rst``
+   * - S14
+     - tile
+     - SIGNOFF PASS with the release bars, 28 checks (record passes against S13)
+     - +101.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 122.04 x 61.02 um, 34,774 cells, 62.1% placed, 65.1% routed
+     - ``8790f56``
+     - ``s14_release_1_1.rst``
+   * - S14
+     - top
+     - SIGNOFF FAIL: slack (one hold endpoint at FF), record; 28 checks pass; stopped in the hand-off
+     - +42.6
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - 526.2 x 167.9 um, 19,365 cells, 71.5%
+     - ``8790f56``
+     - ``s14_release_1_1.rst``

@@ -6,6 +6,132 @@ Release 1.1's RTL mends the crossbar's lane in force after an enabling write
 meets a core reset (row 7), and holds the read-and-clear counters. S14 lays
 it out at both levels with the flow of release 1.0.
 
+How the run was made
+--------------------
+
+S14 ran in a clean clone on 8 threads, with ``build/`` linked to an empty
+folder and the locked limits beside the clone, as two parts of ``make
+release`` so that the tile could start while the bridge was being mended:
+
+1. ``make -k tile tile-signoff SIGNOFF_FLAGS=--release``, started at 21:52
+   on ``ed7230b``. The clone was brought to ``d5d2b10`` while the tile was in
+   detailed route and to ``8d44012`` before its sign-off began. None of the
+   tile's stage inputs differ between those commits (the mend is in the
+   register bridge, which lies in the top alone), so the tile's stages are
+   those of one commit, and its sign-off ran on ``8d44012``.
+2. ``make -k top top-signoff handoff signoff-checks SIGNOFF_FLAGS=--release``
+   on ``8d44012``, started at 23:33 once the tile's views were written, beside
+   the tile's sign-off.
+
+The RTL is that of ``8790f56`` at both levels. Part 1 ended with exit 0 after
+7,565 s.
+
+The tile
+--------
+
+The tile came out identical to S13's (same cells, wire, slack and IR to the
+last digit), and its detailed route ended with no violation after 80 minutes
+(4,785 s). Its sign-off with the release bars passed, the record check
+included, against the rows that S13 wrote::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mdf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+At a release the extra bench is left out, so the tile's control mutants were
+19 of 20 (95%, bar 70%).
+
+The top
+-------
+
+The top's global route ended with no overflow (M2 47.5%, M4 39.4%), 19,056
+cells (2,095 flip-flops, 8 lockup latches) and 845 to 886 nets across each
+strip column. Its detailed route ended with no violation after 71 minutes
+(4,242 s, 31 in S11, part of it beside the tile's sign-off and a CI dry run).
+The ECO stage then gave::
+
+                                           before      after
+    setup wns at slow (ps)                   21.6       42.6
+    hold worst at fast (ps)                  -5.4       -2.1
+    hold tns at fast (ps)                   -12.5       -2.1
+    setup wns at fast (ps)                  241.2      298.3
+    hold worst at slow (ps)                  18.9       25.6
+    max slew violations                         0          0
+    margins: setup 5 ps, hold 12 ps (repair below 6 ps), slew 15%, capacitance 10%
+    cells added 309, removed 0, resized 8, moved 0
+    nets changed 626, antenna repair rounds 0
+
+It repaired 196 hold endpoints to 12.0 ps on estimated wires; on the routed
+and extracted changed nets one endpoint came back at -2.1 ps::
+
+    Startpoint: src_data[56] (input port clocked by core_clk)
+    Endpoint: u_spine.g_lane[1].s1_data[24]$_SDFF_PN0_
+     337.3  337.3   clock network delay (propagated)
+      29.2  367.8 v input14429/Y (HB1xp67_ASAP7_75t_L)
+      28.8  396.6 v _10714_/Y (AND2x2_ASAP7_75t_L)
+     385.8  385.8   clock network delay (propagated)
+       8.0  393.8   clock uncertainty
+       5.1  398.8   library hold time
+      -2.1   slack (VIOLATED)
+
+The stage repairs once: it has no second round for an endpoint that the new
+route leaves under its trigger. In S11 the same route took 9.6 ps back and
+left +2.4 ps. The ECO stage took 65 minutes (23 in S11), most of it the
+detailed route of the changed nets.
+
+The top's sign-off with the release bars::
+
+    FAIL  slack        28 of 30 items passed, 152 s
+            fail hold/func/FF: -0.002147 ns (at least 0), src_data[56] to u_spine.g_lane[1].s1_data[24]$_SDFF_PN0_/D; 1 of 10280 endpoints miss, by 0.002147 ns in all
+            fail hold/shift/FF: -0.002147 ns (at least 0), src_data[56] to u_spine.g_lane[1].s1_data[24]$_SDFF_PN0_/D; 1 of 10288 endpoints miss, by 0.002147 ns in all
+    PASS  drc          3 of 3 items passed, 3015 s
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 264, recorded as 262 (within 0.02)
+            fail setup_slack_ns: 0.042561, recorded as 0.062613 (within 0.0188)
+    SIGNOFF FAIL mdf_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. figure:: images/s14_top_route.png
+
+   S14's routed top by wire.
+
+.. list-table:: Sign-off figures of S14
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup at SS (ps)
+     - +101.2
+     - +42.6 (core reset synchronizer to ``s2_dec_group[0]`` of lane 3)
+   * - hold at FF (ps)
+     - +6.0
+     - -2.1 (``src_data[56]`` to ``s1_data[24]`` of lane 1)
+   * - power over the virus (mW)
+     - 15.96
+     - 151.54 (die)
+   * - static IR drop, VDD / VSS
+     - 0.238%
+     - 0.399% / 0.444%
+   * - worst slew at SS (ps)
+     - electrical check passes
+     - 264.2 (``place11461/A``, limit 320)
+   * - cells after routing
+     - 34,774, 65.1% routed
+     - 19,365, 71.5%
+   * - DRC, LVS, equivalence, gate-level simulation
+     - clean, pass
+     - clean, pass
+   * - mutants, coverage
+     - 30 of 30, 19 of 20 control (release bars); 95.2% / 93.4%
+     - 30 of 30, 20 of 20; 97.5% / 96.8%
+
+Not run
+-------
+
+The run stopped with the session while the hand-off ran, so S14 has no flat
+timing, hand-off read-back, IR of both levels added, scan shift or other own
+check on its databases. ``runs/signoff.csv`` was not written: its tile rows
+are S13's, which S14's tile matched, and its top rows are S11's.
+
 The register bridge
 -------------------
 

@@ -53,29 +53,46 @@ It runs at commit `a81d8f0` (`make eco-tile`, `make eco-top`), where its
 tile route ended with one violation (trials E3 to E5, records in
 runs/e3_eco_trial.rst, runs/e4_eco_route.rst and runs/e5_eco_route.rst).
 
-Status: release 1.1 is not made. Its tile is laid out (run S13, record in
-runs/s12_s13_release_1_1.rst): with the release bars it passes every sign-off
-check but the record check, which held it to release 1.0's figures, and a
-sign-off of the same database with `--record` then ended in SIGNOFF PASS (27
-checks) and wrote the tile's rows of `runs/signoff.csv`. Its top is not laid
-out, so release 1.1 is not signed off at both levels.
+Status: release 1.1 is not made. Run S14 (record in
+runs/s14_release_1_1.rst) laid out its RTL (`8790f56`) at both levels with
+the release bars. Its tile ended with **SIGNOFF PASS with the release bars**
+(28 checks, the record check included). Its top routed with no violation and
+no global-route overflow; its sign-off with the release bars passed 28
+checks (DRC, LVS, equivalence, gate-level simulation, IR, bench, coverage and
+mutants among them) and failed two:
 
-| target | limit | S13 tile (`0554c09`) | S11 tile (release 1.0) |
+- slack: hold at FF is -2.1 ps on one endpoint, `src_data[56]` into
+  `s1_data[24]` of lane 1's S1, in both modes. The ECO stage had repaired
+  hold to 12 ps on estimated wires, and the route of the changed nets took
+  14 ps of it back;
+- record, against S11's rows: setup +42.6 ps against +62.6 ps (outside 2% of
+  the period), and 264 excepted endpoints against 262.
+
+The run stopped with the session after the top's sign-off, so no flat
+timing, hand-off or own check has been run to its end on S14.
+
+| target | limit | S14 (`8790f56`) | S11 (release 1.0) |
 |---|---|---|---|
-| tile sign-off, release bars | SIGNOFF PASS | 27 checks pass; record fails (wire 170,524 um against S11's 161,281 um) | SIGNOFF PASS |
-| setup / hold, routed | 0 or better | +101.2 ps SS / +6.0 ps FF | +98.3 / +4.5 ps |
-| die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | the same |
-| utilization | 62% placed, within a point | 62.1% placed, 65.1% routed | 61.1%, 64.2% |
-| static IR drop, power virus | share of 0.4% | 0.238% at 15.96 mW | 0.190% at 16.02 mW |
+| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks |
+| tile setup / hold, routed | 0 or better | +101.2 ps SS / +6.0 ps FF | +98.3 / +4.5 ps |
+| tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | the same |
+| tile utilization | 62% placed, within a point | 62.1% placed, 65.1% routed | 61.1%, 64.2% |
+| tile static IR drop, power virus | share of 0.4% | 0.238% at 15.96 mW | 0.190% at 16.02 mW |
+| tile cells, flip-flops | | 34,774, 4,602 | 34,389, 4,594 |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: slack (hold) and record; 28 checks pass | SIGNOFF PASS, 29 checks |
+| top setup / hold, routed | 0 or better | +42.6 ps SS / **-2.1 ps FF** (1 endpoint) | +62.6 / +2.5 ps |
+| top static IR drop, power virus | share of 1.2% | 0.399% VDD, 0.444% VSS at 151.54 mW | 0.409% VDD, 0.453% VSS at 151.77 mW |
+| top global route | no overflow | no overflow | no overflow |
+| top cells, flip-flops | estimate 16,000 | 9,598 synthesized, 19,365 after routing (71.5%), 2,095 | 19,300, 2,092 |
 | DRC, LVS, equivalence, gate-level simulation | clean, pass | clean, pass | clean, pass |
-| cells, flip-flops | | 34,774, 4,602 | 34,389, 4,594 |
+| flat timing, both levels | 0 or better | not run to its end in S14 (the run stopped with the session after the top's sign-off) | setup +42.8 ps SS, hold +2.4 ps FF |
 
-S12, the first release run (`72a1d68`), sized the tile's die from its cell
-area and came out at 123.12 x 61.56 um (7,579 um2, over the goal), so it was
-stopped; `0554c09` holds the die at the outline of RTL freeze. S13 was
-stopped after the tile's sign-off because the top's RTL changed after its
-commit (the register bridge, below) and its top could not reach sign-off
-within the session. S13's tile carries release 1.1's tile RTL.
+S14's tile is S13's to the last figure: the tile's stages were made at
+`ed7230b` and its sign-off ran at `8d44012`, whose tile inputs are those of
+`0554c09`. S12, the first release run (`72a1d68`), sized the tile's die from
+its cell area and came out at 123.12 x 61.56 um (7,579 um2, over the goal),
+so it was stopped; `0554c09` holds the die at the outline of RTL freeze. S13
+stopped after its tile because the top's RTL was still changing.
 
 The register bridge's mend is `8790f56`. The echo alone (`72a1d68`) made the
 bench test `fabric_core_reset` pass but failed the four-state power-up run
@@ -178,6 +195,8 @@ Closed for release 1.1 (commit named):
 - `make grid-doc` writes its working files only inside its output folder.
 - The tile's die is held at 122.04 x 61.02 um (`0554c09`), after S12's tile
   came out at 7,579 um2 against the goal of 7,450 um2.
+- The tile of release 1.1: SIGNOFF PASS with the release bars in run S14
+  (28 checks, the record check against S13's rows included).
 - The register bridge after a fabric reset that meets a core reset or its
   release (design review row 7, `8790f56`): the bench test
   `fabric_core_reset` passes at both levels, with `bridge_race` and every
@@ -217,13 +236,14 @@ Closed for release 1.0 (run S11 unless named):
 
 Open:
 
-- Release 1.1 has no whole run: the top is not laid out, and no flat timing,
-  hand-off, IR of both levels or own check has run on release 1.1's
-  databases. Next: `make release` in a clean clone of main, started early in
-  a session (S13's tile took 95 minutes of detailed route on 8 threads,
-  against 39 in S11). `runs/signoff.csv` holds S13's tile and S11's top, so
-  the top's record check then needs `signoff run --record` on its new
-  database.
+- Release 1.1's top misses hold at FF by 2.1 ps on one source input
+  (`src_data[56]` into lane 1's S1) after its ECO stage (S14), so release
+  1.1 is not signed off at the top. The ECO stage repairs hold once, to 12 ps
+  on estimated wires, and the route of the changed nets takes back up to
+  14 ps (10 ps in S11). Next: a hold round on the routed top, scripted as a
+  stage, that repairs the endpoints still under the trigger on extracted
+  wires, then the top's sign-off, flat timing and hand-off again.
+  `runs/signoff.csv` holds S13's tile (which S14 matched) and S11's top.
 - Spare cells: this layout holds none. The ECO stage that places them, run
   at `a81d8f0`, left one end-of-line keep-out inside a spare gate's tie net
   on the tile (E5), and its top repair after the change did not converge in
@@ -232,8 +252,9 @@ Open:
   a counter read already raised clears the counter and returns its count to
   nobody (specification, "Counter reads"), so exactly-once does not hold
   there.
-- Hold margins are thin in release 1.0: the top's hold at FF is +2.5 ps and
-  flat hold +2.4 ps, both on `src_data[498]` into lane 15's S1.
+- Hold on the source inputs into S1 is thin at both releases: +2.5 ps at
+  the top and +2.4 ps flat in release 1.0 (`src_data[498]` into lane 15's
+  S1), and the miss above in release 1.1.
 - The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor
   (release 1.0).
 - Weakness: the tile's control mutant is caught only by an extra bench,
@@ -263,8 +284,9 @@ runs `make ci`, which adds the mutants and coverage of both levels, the
 four-state simulation, the tile's flow through placement with its
 constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
 run --early` on the placed tile and on the top synthesized against the
-placed tile's views (`top-ci`). The CI dry run of commit `8d5bd8d` passed in
-14 minutes on this machine (before the register bridge's mend). On `8790f56`
+placed tile's views (`top-ci`). The CI dry run of commit `e74dfb9` (the
+mended RTL, with `signoff/pending` empty) passed in 21 minutes on this
+machine, beside a layout run. On `8790f56`
 (run B3, outside CI) the bench passes at both levels with every run,
 `signoff/pending` is empty, the mutants are 30 of 30 and 20 of 20 in control
 at both levels (the tile's with its extra bench), coverage is 97.5% of lines
