@@ -124,13 +124,44 @@ The top's sign-off with the release bars::
      - 30 of 30, 19 of 20 control (release bars); 95.2% / 93.4%
      - 30 of 30, 20 of 20; 97.5% / 96.8%
 
+Hand-off and the project's checks
+---------------------------------
+
+The hand-off read back in full: 32 files whose manifest names commit
+``8d44012``, the GDS of both levels, each level's LEF and its three timing
+views with pg_pins VDD and VSS (the top's for the first time in a whole
+run), supply netlists, netlists and SPEF at each corner, SDCs, and the top's
+supply DEF with all 179,957 supply shapes and vias. Its bad cases failed as
+they must. The per-instance IR of the die, at the workload's power::
+
+    die VDD: 675987 instances, worst 0.451% (3.154 mV) at g_tile[0].u_tile/FILLER_183_837
+    die VSS: 675987 instances, worst 0.513% (3.593 mV) at g_tile[4].u_tile/clkbuf_4_4_0_core_clk_regs
+    PASS clock_ir_vdd 0.451% <=1.6%
+    PASS clock_ir_vss 0.513% <=1.6%
+
+The project's target checks passed: SLVT 16.0% (tile) and 6.5% (top),
+tile utilization 65.1%, channels 7.56 um, chains 1.003x, 1.004x and 1.103x.
+Flat timing of both levels::
+
+    run       top wires   setup WNS   setup TNS  hold WNS    hold TNS tile hold  S2-T1 hold  S2-T1 setup  T5 min  T5 max     s  status
+    func_SS   annotated        42.6         0.0      22.6         0.0      22.6        91.1         83.6   448.6   550.2   433  pass
+    func_FF   annotated       298.3         0.0      -2.1        -2.1       6.0        33.5        371.0   309.5   382.2   446  fail
+    shift_SS  annotated      3888.1         0.0      22.6         0.0      22.6        91.1       9142.6   448.6   550.2   405  pass
+    shift_FF  annotated      4197.8         0.0      -2.1        -2.1       6.0        33.5       9430.0   309.5   382.2   419  fail
+
+Flat hold at FF misses by the top's -2.1 ps; hold inside the tiles is
++6.0 ps. The insertion limits pass, the least S1 insertion at FF with
+38.0 ps over its floor (11.3 in S11) and the greatest with 12.9 ps under
+its 400 ps limit.
+
 Not run
 -------
 
-The run stopped with the session while the hand-off ran, so S14 has no flat
-timing, hand-off read-back, IR of both levels added, scan shift or other own
-check on its databases. ``runs/signoff.csv`` was not written: its tile rows
-are S13's, which S14's tile matched, and its top rows are S11's.
+The rest of ``signoff-checks`` (scan shift over the chains, the four-state
+simulation and their bad cases) was still running when this record was
+written, and ended with the session. ``runs/signoff.csv`` was not written:
+its tile rows are S13's, which S14's tile matched, and its top rows are
+S11's.
 
 The register bridge
 -------------------

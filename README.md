@@ -68,8 +68,15 @@ mutants among them) and failed two:
 - record, against S11's rows: setup +42.6 ps against +62.6 ps (outside 2% of
   the period), and 264 excepted endpoints against 262.
 
-The run stopped with the session after the top's sign-off, so no flat
-timing, hand-off or own check has been run to its end on S14.
+After the sign-off the hand-off read back in full (32 files, every view of
+both levels, the top's timing views now with VDD and VSS pg_pins), IR of both
+levels added came to 0.451% VDD and 0.513% VSS against shares of 1.6% at
+clock buffers and 2.4% at any cell, the project's target checks passed
+(SLVT 16.0% and 6.5%, channels 7.56 um, chains 1.003x, 1.004x and 1.103x),
+and flat timing failed hold at FF with the same -2.1 ps. The project's
+remaining checks (scan shift, four-state simulation and the rest of
+`signoff-checks`) were still running when this record was written and ended
+with the session.
 
 | target | limit | S14 (`8790f56`) | S11 (release 1.0) |
 |---|---|---|---|
@@ -85,7 +92,7 @@ timing, hand-off or own check has been run to its end on S14.
 | top global route | no overflow | no overflow | no overflow |
 | top cells, flip-flops | estimate 16,000 | 9,598 synthesized, 19,365 after routing (71.5%), 2,095 | 19,300, 2,092 |
 | DRC, LVS, equivalence, gate-level simulation | clean, pass | clean, pass | clean, pass |
-| flat timing, both levels | 0 or better | not run to its end in S14 (the run stopped with the session after the top's sign-off) | setup +42.8 ps SS, hold +2.4 ps FF |
+| flat timing, both levels | 0 or better | setup +42.6 ps SS, **hold -2.1 ps FF** (the same endpoint); hold inside the tiles +6.0 ps, S2 to T1 hold +33.5 ps; insertion limits pass | setup +42.8 ps SS, hold +2.4 ps FF |
 
 S14's tile is S13's to the last figure: the tile's stages were made at
 `ed7230b` and its sign-off ran at `8d44012`, whose tile inputs are those of
