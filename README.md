@@ -251,6 +251,10 @@ Open:
   stage, that repairs the endpoints still under the trigger on extracted
   wires, then the top's sign-off, flat timing and hand-off again.
   `runs/signoff.csv` holds S13's tile (which S14 matched) and S11's top.
+- The integration notes, the power grid as built, the generated pin and
+  clock tables and the per-instance IR summaries still describe release
+  1.0's hand-off (S11); they are to be made again from release 1.1's signed
+  off run.
 - Spare cells: this layout holds none. The ECO stage that places them, run
   at `a81d8f0`, left one end-of-line keep-out inside a spare gate's tie net
   on the tile (E5), and its top repair after the change did not converge in
