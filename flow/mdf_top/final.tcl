@@ -1,5 +1,5 @@
 source flow/mdf_top/setup.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_hold.odb
 
 # fill
 # every row is filled, decaps first, and each Vt has its own fillers because

@@ -30,7 +30,7 @@ define top_stamp
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-bumps top-ir-early top-images top-all \
-        top-cts top-grt top-eco top-route top-gds top-abstract top-signoff top-clean
+        top-cts top-grt top-eco top-hold top-route top-gds top-abstract top-signoff top-clean
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -132,9 +132,20 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
 
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
+# hold rounds on the extracted wires of the ECO stage's route
+$(TOP_BUILD)/stamps/hold: $(TOP_BUILD)/5_3_eco.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb flow/common/eco_hold.tcl flow/common/eco.tcl \
+	  $(TOP_FLOW)/eco_settings.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_VIEWS))
+
+$(TOP_BUILD)/5_4_hold.odb: $(TOP_BUILD)/stamps/hold
+	ECO_SETTINGS=$(TOP_FLOW)/eco_settings.tcl $(call TOP_OPENROAD,hold,flow/common/eco_hold.tcl)
+	@cat $(TOP_BUILD)/reports/eco_hold.rpt
+
+top-hold: $(TOP_BUILD)/5_4_hold.odb
+
 # fill, the final database and netlist
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_3_eco.odb FORCE
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_4_hold.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/5_4_hold.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(call TOP_OPENROAD,final,$(TOP_FLOW)/final.tcl)
