@@ -395,13 +395,20 @@ are 97.5% and 96.7% at the top, 95.1% and 93.3% in the tile (M1, S11).
        the FF insertion by 26 to 33 ps, which would bring the least S1
        insertion to about 299 to 306 ps.
      - medium
-     - Taken. The ECO stage keeps the wires of every net it does not change,
-       the trunk among them, so the stage no longer moves the trunk's delay.
-       The least S1 insertion at FF is read in flat timing on each run.
+     - Taken. The ECO stage keeps the trunk's wires, but wires that it routes
+       beside the trunk's M6 spans still add coupling and move its delay.
+       The least S1 insertion at FF is read in flat timing on each run, and
+       hold that the move leaves under the trigger is repaired by the hold
+       stage after the ECO stage.
      - Run S11, whose ECO stage is that of trial E2: S1 311.3 to 357.4 ps and
        T5 up to 359.9 ps at FF, 11.3 ps over the floor, and S2 to T1 hold
        +31.2 ps at FF. Trial E2: the tiles' clock pins within 1.7 ps of the
-       routed top after the stage.
+       routed top after the stage. Run S14: the trunk's centre net gained
+       10 fF from the ECO stage's new wires with its own route unchanged, and
+       the wire and buffer from the trunk's centre to its west buffer took
+       20 ps more at FF (44.7 to 64.7 ps). Run S15: S1 is
+       38.2 ps over its floor and 12.7 ps under its 400 ps limit at FF, T5
+       17.8 ps under it, and S2 to T1 hold +33.7 ps at FF.
    * - 29
      - A core reset alone during a counter read (row 16 for a read that
        clears). A read of a busy counter is raced by a core reset that falls

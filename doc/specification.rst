@@ -1239,8 +1239,19 @@ with the release bars, the tile on 27 checks and the top on 29. The top's
 slack is +62.6 ps of setup at SS and +2.5 ps of hold at FF. In the earlier
 release run S8 the top failed on one pin over the slew limit
 (``place11874/A``, 354.7 ps at SS against 320 ps), because its ECO stage
-routed every net again from its guides. The stage now routes again only the
-nets that it changes. The project's own checks below all pass in run S11.
+routed every net again from its guides. The stage now removes the wires of
+only the nets that it changes. The project's own checks below all pass in run
+S11.
+
+Release 1.1 passes sign-off with the release bars at both levels: the tile in
+run S14 on 28 checks (+101.2 ps of setup at SS, +6.0 ps of hold at FF) and
+the top in run S15 on 30 checks (+42.6 ps and +6.1 ps). The top's ECO stage
+in S14 left one source input at -2.1 ps of hold at FF, because its detailed
+route moved wires of nets that it had not changed and added coupling beside
+the clock trunk. A hold stage after the ECO stage repairs, on extracted
+wires, only the endpoints still under the 6 ps trigger, on the nets into
+them, for up to three rounds; in S15 two rounds added 7 cells. The project's
+own checks below pass in S15 as well (figures in the run record of S15).
 
 .. list-table::
    :header-rows: 1
@@ -1298,35 +1309,36 @@ The project's own checks cover what the command does not measure:
        printed
      - the tile's 16 chains pass, and all 136 chains pass through the
        routed top with its eight tiles. A netlist with a cut chain and one
-       with a bypassed flip-flop both fail (S11)
+       with a bypassed flip-flop both fail (S11, and again in S15)
    * - four-state simulation (Icarus)
      - no control output is unknown after reset
-     - passes on the RTL of ``291f124``, and fails on its two bad cases
-       (S11)
+     - passes on the RTL of ``291f124`` (S11) and of ``8790f56`` (S15),
+       and fails on its two bad cases
    * - flat timing
      - setup at SS and hold at FF across both levels, with the tiles'
        parasitics, including S2 to the nearest tiles' T1 and the port budgets
        with the insertion of both levels
      - passes in both modes. Setup +42.8 ps at SS, hold +2.4 ps at FF, S2 to
-       T1 hold +31.2 ps at FF, and every insertion limit met (S11)
+       T1 hold +31.2 ps at FF, and every insertion limit met (S11); setup
+       +42.6 ps, hold +3.7 ps and S2 to T1 hold +33.7 ps in S15
    * - IR at clock buffers and per instance
      - both levels added, at most 1.6% at clock buffers and 2.4% elsewhere at
        the workload's power
      - 0.437% on VDD and 0.462% on VSS at clock buffers in a tile, and the
-       same at the worst cell (S11)
+       same at the worst cell (S11); 0.451% and 0.513% in S15
    * - SLVT share
      - at most 32% of the cells at each level
-     - tile 15.7%, top 6.3% (S11)
+     - tile 15.7%, top 6.3% (S11); tile 16.0%, top 6.5% (S15)
    * - utilization and shape
      - 62% and 2:1 for the tile
-     - 64.2% after routing, aspect 2.000 (S11)
+     - 64.2% after routing, aspect 2.000 (S11); 65.1% (S14)
    * - channel widths
      - at most 10 um
-     - 7.56 um on the routed top (S11)
+     - 7.56 um on the routed top (S11, S15)
    * - chain lengths
      - within 5% at each level
      - tile 287 to 288, top 261 to 262, die 261 to 288 (10.3%, reported
-       only) (S11)
+       only) (S11, S15)
 
 RTL freeze
 ----------

@@ -455,3 +455,14 @@ holds the figures of the last recorded sign-off run.
      - 526.2 x 167.9 um, 19,365 cells, 71.5%
      - ``8790f56``
      - ``s14_release_1_1.rst``
+   * - S15
+     - top
+     - SIGNOFF PASS with the release bars, 30 checks (record included), after the new hold stage on S14's ECO database; flat timing, hand-off and own checks pass
+     - +42.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 526.2 x 167.9 um, 19,372 cells, 71.5%
+     - ``8790f56``
+     - ``s15_top_hold.rst``

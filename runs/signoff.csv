@@ -22,13 +22,13 @@ mdf_top,bench_virus_start_ns,9914.85
 mdf_top,cell_area_um2,2740.97
 mdf_top,core_area_um2,87437.3
 mdf_top,die_area_um2,88366
-mdf_top,excepted_endpoints,262
+mdf_top,excepted_endpoints,264
 mdf_top,exceptions,21
-mdf_top,hold_slack_ns,0.002466
+mdf_top,hold_slack_ns,0.006085
 mdf_top,max_delays_ns,13.441
 mdf_top,period_ns,0.941
 mdf_top,power_mw,151.774
-mdf_top,setup_slack_ns,0.062613
+mdf_top,setup_slack_ns,0.042577
 mdf_top,synth_cells,9643
-mdf_top,timed_endpoints,25522
+mdf_top,timed_endpoints,25536
 mdf_top,wire_length_um,646483

@@ -21,7 +21,7 @@ of the plan is [doc/design_review.rst](doc/design_review.rst), and chip
 integration is described in [doc/integration.rst](doc/integration.rst). Run
 records are in [runs/](runs/index.rst).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 is laid out again from its RTL with the flow of release 1.0, not
 as an ECO on release 1.0's layout. Against release 1.0 it holds:
@@ -53,46 +53,52 @@ It runs at commit `a81d8f0` (`make eco-tile`, `make eco-top`), where its
 tile route ended with one violation (trials E3 to E5, records in
 runs/e3_eco_trial.rst, runs/e4_eco_route.rst and runs/e5_eco_route.rst).
 
-Status: release 1.1 is not made. Run S14 (record in
-runs/s14_release_1_1.rst) laid out its RTL (`8790f56`) at both levels with
-the release bars. Its tile ended with **SIGNOFF PASS with the release bars**
-(28 checks, the record check included). Its top routed with no violation and
-no global-route overflow; its sign-off with the release bars passed 28
-checks (DRC, LVS, equivalence, gate-level simulation, IR, bench, coverage and
-mutants among them) and failed two:
+Status: **release 1.1 is signed off at both levels with the release bars**.
+Its design and flow are those of commit `771344b` (RTL of `8790f56`); the
+run records are S14 (runs/s14_release_1_1.rst) and S15
+(runs/s15_top_hold.rst), made in one build folder:
 
-- slack: hold at FF is -2.1 ps on one endpoint, `src_data[56]` into
-  `s1_data[24]` of lane 1's S1, in both modes. The ECO stage had repaired
-  hold to 12 ps on estimated wires, and the route of the changed nets took
-  14 ps of it back;
-- record, against S11's rows: setup +42.6 ps against +62.6 ps (outside 2% of
-  the period), and 264 excepted endpoints against 262.
+- The tile: run S14, **SIGNOFF PASS with the release bars** (28 checks, the
+  record check included). Its stage inputs are the same at `771344b`.
+- The top: run S15, **SIGNOFF PASS with the release bars** (30 checks, the
+  record check included), on S14's tile. S14's top had missed hold at FF by
+  2.1 ps on one source input after the ECO stage (`src_data[56]` into lane
+  1's S1): that stage's route moved the wires of nets that it had not
+  changed, and its new wires beside the clock trunk's M6 spans delayed the
+  west half of the trunk by about 20 ps at FF. S15 adds a stage after the
+  ECO stage, `make top-hold` (`flow/common/eco_hold.tcl`), that repairs only
+  the endpoints still under the 6 ps trigger on extracted wires, on the nets
+  into them, for up to three rounds. Two rounds took hold from -2.1 to
+  +6.1 ps, with 7 cells and 14 changed nets.
+- After S15's sign-off: flat timing of both levels passes in both modes
+  (hold +3.7 ps at FF), the hand-off reads back in full, IR of both levels
+  added is 0.451% VDD and 0.513% VSS, the target checks pass, and scan
+  shift over 136 chains and the four-state simulation pass, each with its
+  bad cases failing.
+- Not done: release 1.1 has not been rebuilt in one clean `make release`
+  run; S15 made again only the top's stages from the hold stage on, and
+  `make` found every earlier stage's inputs unchanged in content.
 
-After the sign-off the hand-off read back in full (32 files, every view of
-both levels, the top's timing views now with VDD and VSS pg_pins), IR of both
-levels added came to 0.451% VDD and 0.513% VSS against shares of 1.6% at
-clock buffers and 2.4% at any cell, the project's target checks passed
-(SLVT 16.0% and 6.5%, channels 7.56 um, chains 1.003x, 1.004x and 1.103x),
-and flat timing failed hold at FF with the same -2.1 ps. The project's
-remaining checks (scan shift, four-state simulation and the rest of
-`signoff-checks`) were still running when this record was written and ended
-with the session.
-
-| target | limit | S14 (`8790f56`) | S11 (release 1.0) |
+| target | limit | release 1.1 (tile S14, top S15) | S11 (release 1.0) |
 |---|---|---|---|
-| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks |
+| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (S14) | SIGNOFF PASS, 27 checks |
 | tile setup / hold, routed | 0 or better | +101.2 ps SS / +6.0 ps FF | +98.3 / +4.5 ps |
 | tile die area | at most 7,450 um2 | 7,446.9 um2 (122.04 x 61.02 um) | the same |
 | tile utilization | 62% placed, within a point | 62.1% placed, 65.1% routed | 61.1%, 64.2% |
 | tile static IR drop, power virus | share of 0.4% | 0.238% at 15.96 mW | 0.190% at 16.02 mW |
 | tile cells, flip-flops | | 34,774, 4,602 | 34,389, 4,594 |
-| top sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: slack (hold) and record; 28 checks pass | SIGNOFF PASS, 29 checks |
-| top setup / hold, routed | 0 or better | +42.6 ps SS / **-2.1 ps FF** (1 endpoint) | +62.6 / +2.5 ps |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks (S15) | SIGNOFF PASS, 29 checks |
+| top setup / hold, routed | 0 or better | +42.6 ps SS / +6.1 ps FF | +62.6 / +2.5 ps |
+| top slew | at most 320 ps | 264.2 ps at SS (`place11461/A`) | 266.2 ps |
 | top static IR drop, power virus | share of 1.2% | 0.399% VDD, 0.444% VSS at 151.54 mW | 0.409% VDD, 0.453% VSS at 151.77 mW |
 | top global route | no overflow | no overflow | no overflow |
-| top cells, flip-flops | estimate 16,000 | 9,598 synthesized, 19,365 after routing (71.5%), 2,095 | 19,300, 2,092 |
+| top cells, flip-flops | estimate 16,000 | 9,598 synthesized, 19,372 after routing (71.5%), 2,095 | 19,300, 2,092 |
 | DRC, LVS, equivalence, gate-level simulation | clean, pass | clean, pass | clean, pass |
-| flat timing, both levels | 0 or better | setup +42.6 ps SS, **hold -2.1 ps FF** (the same endpoint); hold inside the tiles +6.0 ps, S2 to T1 hold +33.5 ps; insertion limits pass | setup +42.8 ps SS, hold +2.4 ps FF |
+| flat timing, both levels | 0 or better | setup +42.6 ps SS, hold +3.7 ps FF; hold inside the tiles +6.0 ps, S2 to T1 hold +33.7 ps | setup +42.8 ps SS, hold +2.4 ps FF |
+| insertion from `core_clk` at FF | S1 at least 300 ps, T5 and S1 at most 400 ps | S1 38.2 ps over its floor and 12.7 ps under its limit, T5 17.8 ps under | S1 11.3 ps over its floor |
+| IR of both levels added | 1.6% at clock buffers, 2.4% at any cell | 0.451% VDD, 0.513% VSS | 0.437% VDD, 0.462% VSS |
+| scan shift, 136 chains; four-state simulation | pass | pass, pass | pass, pass |
+| mutants, coverage (top) | 85% and 70% in control; 90% | 30 of 30, 20 of 20; 97.5% / 96.8% | 30 of 30, 20 of 20; 97.5% / 96.7% |
 
 S14's tile is S13's to the last figure: the tile's stages were made at
 `ed7230b` and its sign-off ran at `8d44012`, whose tile inputs are those of
@@ -123,7 +129,7 @@ A clean clone of `291f124` rebuilds release 1.0 with `make release`.
 ## Targets and results
 
 Release 1.0's figures, from run S11 (commit `291f124`, RTL of commit
-`70c8318`). Release 1.1's figures so far are in its section.
+`70c8318`). Release 1.1's figures (runs S14 and S15) are in its section.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -204,6 +210,11 @@ Closed for release 1.1 (commit named):
   came out at 7,579 um2 against the goal of 7,450 um2.
 - The tile of release 1.1: SIGNOFF PASS with the release bars in run S14
   (28 checks, the record check against S13's rows included).
+- The top of release 1.1: SIGNOFF PASS with the release bars in run S15
+  (30 checks, the record check included), after the hold stage
+  (`771344b`) took hold at FF from -2.1 to +6.1 ps. Flat timing of both
+  levels passes in both modes, the hand-off reads back, and the project's
+  own checks pass (S15).
 - The register bridge after a fabric reset that meets a core reset or its
   release (design review row 7, `8790f56`): the bench test
   `fabric_core_reset` passes at both levels, with `bridge_race` and every
@@ -220,7 +231,9 @@ Closed for release 1.0 (run S11 unless named):
   equivalence, gate-level simulation, power, IR, structure and crossings
   pass. Global route ends with no overflow, and overflow is not passed to the
   detailed router. The ECO stage at both levels, run by `make signoff`,
-  removes and routes again only the nets that it changes.
+  removes the wires of only the nets that it changes (the detailed router
+  then moves some others: 1,346 routed nets differ after the top's ECO stage
+  in S14, against 626 changed).
 - Flat timing of both levels passes in both modes at SS and FF, with the
   insertion to T5 and S1 inside its limits at both corners since the trunk's
   buffers are SLVT (design review, row 28).
@@ -232,8 +245,11 @@ Closed for release 1.0 (run S11 unless named):
   per-instance IR summaries and the integration notes come from S11's
   databases.
 - Record: `runs/signoff.csv` was written from S11's databases by `signoff
-  run --record` at both levels; its top rows are still S11's (its tile rows
-  are now S13's).
+  run --record` at both levels. Its tile rows are now S13's (which S14
+  matched). Its top rows of slack and exceptions (setup, hold, timed and
+  excepted endpoints, exceptions, max delays) are S15's, written by `signoff
+  run --record --only slack,constrained,exceptions` on S15's databases; its
+  other top rows are S11's, within 2% of S15's.
 - `signoff/pending` was empty at release 1.0.
 - The tile's 4,594 flip-flops against the 4,618 counted from the RTL:
   in each equalizer the word delay in force is limited to the depth, so its
@@ -243,14 +259,21 @@ Closed for release 1.0 (run S11 unless named):
 
 Open:
 
-- Release 1.1's top misses hold at FF by 2.1 ps on one source input
-  (`src_data[56]` into lane 1's S1) after its ECO stage (S14), so release
-  1.1 is not signed off at the top. The ECO stage repairs hold once, to 12 ps
-  on estimated wires, and the route of the changed nets takes back up to
-  14 ps (10 ps in S11). Next: a hold round on the routed top, scripted as a
-  stage, that repairs the endpoints still under the trigger on extracted
-  wires, then the top's sign-off, flat timing and hand-off again.
-  `runs/signoff.csv` holds S13's tile (which S14 matched) and S11's top.
+- Release 1.1 has not been rebuilt in one clean `make release` run (about
+  4.5 hours on 8 threads with the hold stage); its levels were signed off in
+  S14 and S15 from one build folder.
+- The clock trunk has no shielding or non-default rule, so wires that the
+  ECO stage routes beside its M6 spans move its delay (about 20 ps at FF on
+  the west half in S14). The hold stage repairs what this leaves under the
+  trigger; the trunk itself is unchanged.
+- Each hold round's detailed route makes two passes over the whole die
+  before it narrows to its violations, so a round takes about 45 minutes on
+  8 threads for a handful of nets (S15).
+- `flow/common/eco_hold.tcl` repeats the ECO stage's legalization, counting
+  and routing steps, which stand in `flow/common/eco.tcl` as top-level code.
+  Folding them into shared procedures changes `eco.tcl`, on which the ECO
+  stage of both levels is stamped, so it waits for the next run that makes
+  those stages again.
 - The integration notes, the power grid as built, the generated pin and
   clock tables and the per-instance IR summaries still describe release
   1.0's hand-off (S11); they are to be made again from release 1.1's signed
@@ -265,9 +288,10 @@ Open:
   there.
 - Hold on the source inputs into S1 is thin at both releases: +2.5 ps at
   the top and +2.4 ps flat in release 1.0 (`src_data[498]` into lane 15's
-  S1), and the miss above in release 1.1.
+  S1); +6.1 ps at the top and +3.7 ps flat in release 1.1 (S15).
 - The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor
-  (release 1.0).
+  in release 1.0 and 38.2 ps in release 1.1, and the greatest 12.7 ps under
+  its 400 ps limit in release 1.1 (S15).
 - Weakness: the tile's control mutant is caught only by an extra bench,
   which sign-off leaves out at a release.
 - The sign-off's bench check does not run the tile bench's extra cases
