@@ -9,14 +9,16 @@ inside the tiles. The function at the ports is specified in *Interface of
 ambergris-mdf* and the design in *Specification of ambergris-mdf*, which these
 notes do not repeat.
 
-Every figure names the run that made it. The generated tables of pins and
-clock insertion and the figures in the text come from run S11 (``make
-release``, which is ``make signoff`` with the sign-off tool's release bars, in
-a clean clone of commit ``291f124``). In S11 both the tile and the top were
-signed off with those bars (see "Open items"). The tables are generated from a
-build by::
+Every figure names the run that made it. The hand-off described here is
+release 1.1's: its tile is that of run S14 and its top that of run S15, which
+made the top's hold stage and everything after it in S14's build folder with
+the flow of commit ``771344b``. Both were signed off with the sign-off tool's
+release bars (see "Open items"). The generated tables of pins and clock
+insertion and the figures in the text come from S14 and S15; a figure that
+still names S11 (``make release`` at commit ``291f124``, release 1.0) was not
+made again. The tables are generated from a build by::
 
-    make integration-doc RUN=S11 BUILD=<build folder> OUT=<scratch folder>
+    make integration-doc RUN=S15 BUILD=<build folder> OUT=<scratch folder>
 
 ``integration-doc`` writes ``doc/integration_pins.rst`` from the top's
 abstract and ``doc/integration_clocks.rst`` from flat timing at SS, TT and FF
@@ -67,7 +69,7 @@ Outline
 
 The die of ``mdf_top`` is 526.176 × 167.940 um (88,366 um²) and its core
 524.016 × 166.860 um, inset 1.08 um from the west and east edges and 0.54 um
-from the north and south edges (S11). The origin is the lower left corner of
+from the north and south edges (S11, S15). The origin is the lower left corner of
 the die, and the GDS cell ``mdf_top`` has its origin there. The tiles stand in
 two rows of four, with the strip that holds the top's own logic between them.
 Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
@@ -227,25 +229,25 @@ Source and egress timing
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The PCS and the serializers must be clocked at the reference arrival of
-``core_clk``, 494.6 ps after the port edge at SS, 390.9 ps at TT and 332.9 ps
-at FF (S11). The chip's clock tree to them must follow that arrival at every
+``core_clk``, 524.1 ps after the port edge at SS, 417.8 ps at TT and 358.3 ps
+at FF (S15). The chip's clock tree to them must follow that arrival at every
 corner, because the block's tree does not scale with corner like a fixed
 delay. A PCS or serializer clock that arrives earlier or later than the
 reference moves its own budget by that difference.
 
 * The PCS launches each ``src_`` bit so that at the pin it changes no earlier
   than 0 ps after the reference edge at FF and is stable no later than 375 ps
-  after it at SS. In flat timing the source paths have +206.5 ps of setup at
-  SS and +2.4 ps of hold at FF (S11).
+  after it at SS. In flat timing the source paths have +198.1 ps of setup at
+  SS and +6.1 ps of hold at FF (S15).
 * The block drives each ``egr_`` bit so that it changes no earlier than 0 ps
   after the reference edge and is stable 330 ps before the next one. The
   serializer's capture register, clocked at the reference, must need no more
   than 330 ps for its wire from the pin and its setup, and no hold beyond its
-  wire delay. Flat timing reads +429.9 ps of setup at SS and +46.2 ps of hold
-  at FF on these paths (S11), which is the most that the serializer's clock may
+  wire delay. Flat timing reads +435.6 ps of setup at SS and +22.4 ps of hold
+  at FF on these paths (S15), which is the most that the serializer's clock may
   move later (hold) or earlier (setup).
-* The AHB-Lite master is clocked at the reference arrival of ``hclk`` (77.7 ps
-  at SS, 46.3 ps at FF in S11), from which the budgets of 1.25 ns in each
+* The AHB-Lite master is clocked at the reference arrival of ``hclk`` (76.8 ps
+  at SS, 45.8 ps at FF in S15), from which the budgets of 1.25 ns in each
   direction count.
 * In ``shift`` the two clock ports are driven from one source with their edges
   together at the ports. The lockup latches (see "Test") rely on that.
@@ -372,7 +374,7 @@ stand on the north edge (tiles 0 to 3) or the south edge (tiles 4 to 7) over
 the channel west of the tile. Each tile scan pin reaches its die port through
 its own port buffer.
 
-.. list-table:: Chains, run S11
+.. list-table:: Chains, run S15
    :header-rows: 1
 
    * - chains
@@ -381,26 +383,22 @@ its own port buffer.
      - output
    * - 0
      - 261
-     - 0
+     - 1
      - inverted
-   * - 2, 4, 6
-     - 261
-     - 1 each
-     - inverted
-   * - 1, 3, 5, 7
+   * - 1 to 7
      - 262
      - 1 each
      - true
-   * - ``8 + 16t + c``, ``c`` of 0 to 6 and 8 to 14
+   * - ``8 + 16t + c``, ``c`` of 0, 2, 5, 8, 10 and 13
      - 287
      - 0
      - inverted
-   * - ``8 + 16t + c``, ``c`` of 7 and 15
+   * - ``8 + 16t + c``, ``c`` of 1, 3, 4, 6, 7, 9, 11, 12, 14 and 15
      - 288
      - 0
      - true
 
-The top holds 2,092 scan flip-flops and each tile 4,594, 38,844 in all. The
+The top holds 2,095 scan flip-flops and each tile 4,602, 38,911 in all. The
 lengths are those of the chain check on the final databases and of the scan
 shift simulation, which agree. The chains of each level are within 5% of
 each other (top 1.004, tile 1.003), and over all 136 chains the longest is
@@ -440,7 +438,7 @@ Bumps
 The block takes 48 bumps on a 45 um array over the whole die, 12 columns by
 4 rows, VDD and VSS alternating along rows and columns. The bump at column
 ``c`` and row ``r`` is centred at (15.588 + 45c, 16.47 + 45r) um from the
-block's origin, and it is VDD when ``c + r`` is even (S11). Each bump is a pad
+block's origin, and it is VDD when ``c + r`` is even (S11, S15). Each bump is a pad
 footprint of 16 um on the M9 straps, and sign-off feeds each bump's net at
 twelve points, four along each of the three straps of that net under the pad.
 
@@ -491,29 +489,29 @@ counts each tile copy with the tile's own figure.
      - of which clock
      - run
    * - tile, one copy
-     - 16.02
-     - 10.93
-     - 4.99
+     - 15.96
+     - 10.90
+     - 4.96
      - 0.10
-     - 3.52
-     - S11
+     - 3.36
+     - S14
    * - top, its own cells
-     - 23.60
-     - 10.13
-     - 13.42
+     - 23.84
+     - 10.18
+     - 13.61
      - 0.05
-     - 2.73
-     - S11
+     - 2.74
+     - S15
    * - die, eight tiles and the top
-     - 151.77
+     - 151.54
      -
      -
      -
      -
-     - S11
+     - S15
 
-At 0.7 V the die draws 216.8 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
-1.25 times the power (S11).
+At 0.7 V the die draws 216.5 mA, 9.0 mA a VDD bump on average, or 11.3 mA at
+1.25 times the power (S15).
 
 IR drop
 ^^^^^^^
@@ -536,31 +534,32 @@ divided by 1.25.
      - run
    * - tile, from its M7 pins to any cell
      - 0.4%
-     - 0.190% (1.327 mV)
-     - 0.185% (1.293 mV)
-     - S11
+     - 0.204% (1.430 mV)
+     - 0.238% (1.666 mV)
+     - S14
    * - top, from the bumps to any cell and tile pin
      - 1.2%
-     - 0.409% (2.860 mV)
-     - 0.453% (3.169 mV)
-     - S11
+     - 0.399% (2.790 mV)
+     - 0.444% (3.107 mV)
+     - S15
    * - both levels added, at any clock buffer
      - 1.6%
-     - 0.437%
-     - 0.462%
-     - S11
+     - 0.451%
+     - 0.513%
+     - S15
    * - both levels added, at any cell
      - 2.4%
-     - 0.437%
-     - 0.462%
-     - S11
+     - 0.451%
+     - 0.513%
+     - S15
 
-At 1.25 times the power the worst drop of both levels is 0.577%, against the
+At 1.25 times the power the worst drop of both levels is 0.642%, against the
 requirements' 2% at clock buffers and 3% at other cells. On both rails the
-worst drop lies in a tile. On VDD two clock buffers share it with the same
-drop to 1 uV, ``g_tile[0].u_tile/clkbuf_4_14_0_core_clk_regs`` and
-``g_tile[0].u_tile/clkbuf_4_15_0_core_clk_regs``. On VSS it is at
-``g_tile[4].u_tile/clkbuf_5_28__f_core_clk_regs`` (S11).
+worst drop lies in a tile. On VDD it is 0.451% at the clock buffer
+``g_tile[0].u_tile/clkbuf_4_6_0_core_clk_regs``, and the filler
+``g_tile[0].u_tile/FILLER_183_837`` beside it has the same drop. On VSS it is
+0.513% at the clock buffers of ``g_tile[4].u_tile``
+(``clkbuf_4_4_0_core_clk_regs`` and ``clkbuf_4_5_0_core_clk_regs``) (S15).
 
 The per-instance drop of the power virus on both rails is written by
 ``make ir-handoff RUN=<run>`` into ``build/handoff/ir``: one file for each
@@ -572,10 +571,11 @@ tile's supply pins.
 Open items
 ----------
 
-Both levels of S11 are signed off with the release bars, flat timing passes
-in both modes at SS and FF, and every view of the hand-off reads back. The
-views are those of the final databases, after the ECO stage. Four items stay
-open, and none fails a check.
+Release 1.1 is signed off with the release bars at both levels (tile S14, top
+S15), flat timing passes in both modes at SS and FF, and every view of the
+hand-off reads back, the top's timing views with VDD and VSS pg_pins. The
+views are those of the final databases, after the top's hold stage. Three
+items stay open, and none fails a check.
 
 .. list-table::
    :header-rows: 1
@@ -583,23 +583,18 @@ open, and none fails a check.
    * - item
      - figure
      - for integration
-   * - the tile's SDC in the hand-off of S11 carries an ``egr_`` output
-       delay of 370 ps; the derived 515.2 ps is in the constraints of the
-       release after it
-     - +270.1 ps of setup at SS on the ``egr_`` paths of S11's routed tile at
-       515.2 ps, and +429.9 ps in flat timing from T5 to the ``egr_`` pins
-       (S11)
-     - none, the top's egress budget is met
    * - the tile's control mutant is caught only by an extra bench, which
        sign-off leaves out at a release
-     - 19 of 20 control mutants at a release (S11)
+     - 19 of 20 control mutants at a release (S14)
      - none
    * - hold at FF on the source inputs is thin
-     - +2.4 ps in flat timing from ``src_data[498]`` to S1 of lane 15 (S11)
+     - +6.1 ps at the top from ``src_data[459]`` to S1 of lane 14, and
+       +6.1 ps on the source paths in flat timing (S15)
      - the PCS must hold each ``src_`` bit at least 0 ps after the reference
        edge at FF, as under "Source and egress timing"
-   * - the top's timing views of S11 have no VDD and VSS pg_pins
-     - ``mdf_top_slow.lib``, ``mdf_top_typical.lib`` and ``mdf_top_fast.lib``
-       of S11 list signal pins only; the flow now adds them, not yet in a
-       whole run
-     - connect VDD and VSS from the LEF and the supply netlist
+   * - release 1.1 was signed off from one build folder in two runs, not
+       rebuilt in one clean ``make release``
+     - S14 made the tile and the top up to its ECO stage; S15 made the top's
+       hold stage and everything after it, with every earlier stage's inputs
+       the same in content
+     - none

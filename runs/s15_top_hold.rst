@@ -183,8 +183,9 @@ tile utilization 65.1%, channels 7.56 um, chains 1.003x, 1.004x and
     shift_SS  annotated      3888.2         0.0      22.6         0.0      22.6        91.3       9142.3   448.6   550.2   532  pass
     shift_FF  annotated      4198.1         0.0       3.7         0.0       6.0        33.7       9429.8   309.5   382.2   552  pass
 
-Flat hold at FF is +3.7 ps, 2.4 ps under the top's own figure over the
-tile's timing view. The least S1 insertion at FF is 38.2 ps over its floor
+Flat hold at FF is +3.7 ps, from ``scan_in[84]`` into a first scan
+flip-flop of tile 4 (an equalizer's ``line_q[5]``); the source inputs into S1
+have +6.1 ps flat, as at the top. The least S1 insertion at FF is 38.2 ps over its floor
 and the greatest 12.7 ps under its 400 ps limit; T5 is 17.8 ps under it.
 Flat timing's four bad cases failed as they must.
 

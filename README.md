@@ -288,7 +288,9 @@ Open:
   there.
 - Hold on the source inputs into S1 is thin at both releases: +2.5 ps at
   the top and +2.4 ps flat in release 1.0 (`src_data[498]` into lane 15's
-  S1); +6.1 ps at the top and +3.7 ps flat in release 1.1 (S15).
+  S1); +6.1 ps at the top and in flat timing in release 1.1 (S15), whose
+  least flat hold is +3.7 ps from `scan_in[84]` into a tile's first scan
+  flip-flop.
 - The least S1 insertion at FF has 11.3 ps of room over its 300 ps floor
   in release 1.0 and 38.2 ps in release 1.1, and the greatest 12.7 ps under
   its 400 ps limit in release 1.1 (S15).
