@@ -13,7 +13,7 @@ the register bridge and hub, and a registered spine. It carries eight copies
 of one hardened tile, `mdf_tile`, each of which drives eight egress ports
 through a crossbar, filters, skew equalizers and counters.
 
-![the routed top over eight routed tiles, run S11](runs/images/top_route.png)
+![the routed top over eight routed tiles, run S15 (release 1.1)](runs/images/s15_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -165,8 +165,10 @@ the requirements' 2% at clock buffers and 3% per rail. The tile alone is
 0.190% (0.237% at 1.25 times), the top alone 0.453% (0.566%). The
 per-instance files of the hand-off (`make ir-handoff`, also run by `make
 signoff`) give the same worst figures; their summaries and the die's drop
-map are in `runs/ir_handoff/`, written by S11. The power grid as built,
-generated from S11's databases, is a section of the specification.
+map in `runs/ir_handoff/` are now release 1.1's (S15): 0.451% VDD and
+0.513% VSS of both levels added, 0.642% at 1.25 times. The power grid as
+built, now generated from S15's databases with the grid unchanged, is a
+section of the specification.
 
 On 8 threads the tile took 50 minutes to GDS (39 of them in detailed route)
 and 12 minutes of sign-off; the top took 10 minutes to its detailed route, 31
@@ -241,9 +243,11 @@ Closed for release 1.0 (run S11 unless named):
   DEF, supply netlists with VDD and VSS ports at both levels, the tile's
   Liberty with VDD and VSS as pg_pins, per-instance IR of each level and the
   die, manifest naming the clean commit and the run, and read-back, all from
-  S11 (`make handoff`, run by `make signoff`). The power grid as built, the
-  per-instance IR summaries and the integration notes come from S11's
-  databases.
+  S11 (`make handoff`, run by `make signoff`), and again from S15 for
+  release 1.1, the top's timing views now with pg_pins. The power grid as
+  built, the per-instance IR summaries, the generated pin and clock tables
+  and the integration notes now come from release 1.1's databases (tile
+  S14, top S15).
 - Record: `runs/signoff.csv` was written from S11's databases by `signoff
   run --record` at both levels. Its tile rows are now S13's (which S14
   matched). Its top rows of slack and exceptions (setup, hold, timed and
@@ -274,10 +278,6 @@ Open:
   Folding them into shared procedures changes `eco.tcl`, on which the ECO
   stage of both levels is stamped, so it waits for the next run that makes
   those stages again.
-- The integration notes, the power grid as built, the generated pin and
-  clock tables and the per-instance IR summaries still describe release
-  1.0's hand-off (S11); they are to be made again from release 1.1's signed
-  off run.
 - Spare cells: this layout holds none. The ECO stage that places them, run
   at `a81d8f0`, left one end-of-line keep-out inside a spare gate's tie net
   on the tile (E5), and its top repair after the change did not converge in
@@ -321,9 +321,9 @@ runs `make ci`, which adds the mutants and coverage of both levels, the
 four-state simulation, the tile's flow through placement with its
 constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
 run --early` on the placed tile and on the top synthesized against the
-placed tile's views (`top-ci`). The CI dry run of commit `e74dfb9` (the
-mended RTL, with `signoff/pending` empty) passed in 21 minutes on this
-machine, beside a layout run. On `8790f56`
+placed tile's views (`top-ci`). The CI dry run of commit `771344b` (the
+hold stage; the commits after it change documents and run records only)
+passed in 848 s on this machine, beside the hand-off of S15. On `8790f56`
 (run B3, outside CI) the bench passes at both levels with every run,
 `signoff/pending` is empty, the mutants are 30 of 30 and 20 of 20 in control
 at both levels (the tile's with its extra bench), coverage is 97.5% of lines
@@ -341,6 +341,7 @@ first build. A stage reruns when the content of its inputs changes.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make top-all` | the top through placement over the routed tile's views, IR estimate and pictures |
 | `make top` | the top from RTL to GDS over the routed tile's views, its views and pictures |
+| `make top-hold` | the top's flow up to its hold stage: hold rounds on the extracted wires of the ECO stage's route |
 | `make top-bumps-config` | writes the bump feed points derived from the die into the top's sign-off configuration |
 | `make top-signoff` | the top's whole sign-off run |
 | `make signoff` | both levels through sign-off, the hand-off and the project's own checks |
