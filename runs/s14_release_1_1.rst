@@ -157,6 +157,10 @@ its 400 ps limit.
 Not run
 -------
 
+S15 (``s15_top_hold.rst``) continues from this run's build folder: it adds
+the top's hold stage after the ECO stage, signs the top off again and runs
+what follows here.
+
 The rest of ``signoff-checks`` (scan shift over the chains, the four-state
 simulation and their bad cases) was still running when this record was
 written, and ended with the session. ``runs/signoff.csv`` was not written:
