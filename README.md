@@ -264,8 +264,9 @@ Closed for release 1.0 (run S11 unless named):
 Open:
 
 - Release 1.1 has not been rebuilt in one clean `make release` run (about
-  4.5 hours on 8 threads with the hold stage); its levels were signed off in
-  S14 and S15 from one build folder.
+  7 to 8 hours on 8 threads by the stage times of S14 and S15, the hold stage
+  96 minutes of it); its levels were signed off in S14 and S15 from one
+  build folder.
 - The clock trunk has no shielding or non-default rule, so wires that the
   ECO stage routes beside its M6 spans move its delay (about 20 ps at FF on
   the west half in S14). The hold stage repairs what this leaves under the
