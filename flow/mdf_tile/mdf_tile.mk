@@ -10,7 +10,10 @@ TILE_KIT = flow/common/kit.tcl
 
 # the platform's list overwrites DONT_USE_CELLS unless it is given on make's command line
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
+# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names both files as targets of one recipe
+# without grouping them, so a parallel make (make ci runs with -j 4) can start two Yosys runs
+# over the same files; one crashed on the other's half-written mem.json. Its make runs serially.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
   WORK_HOME=$(TILE_BUILD)/orfs NUM_CORES=8 VERILOG_FILES="$(TILE_RTL)" DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 # each stage runs in its own session from the project's root, with its time and log kept

@@ -12,7 +12,10 @@ TOP_SCRIPTS = $(TOP_FLOW)/setup.tcl flow/common/scan_swap.tcl flow/common/scan_s
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the
 # command line: DFFHQx4 has no scan twin
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names both files as targets of one recipe
+# without grouping them, so a parallel make (make ci runs with -j 4) can start two Yosys runs
+# over the same files; one crashed on the other's half-written mem.json. Its make runs serially.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
   TILE_VIEWS=$(TILE_VIEWS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
