@@ -322,9 +322,11 @@ runs `make ci`, which adds the mutants and coverage of both levels, the
 four-state simulation, the tile's flow through placement with its
 constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
 run --early` on the placed tile and on the top synthesized against the
-placed tile's views (`top-ci`). The CI dry run of commit `771344b` (the
-hold stage; the commits after it change documents and run records only)
-passed in 848 s on this machine, beside the hand-off of S15. On `8790f56`
+placed tile's views (`top-ci`). The CI dry run of commit `49b46c3` passed in
+880 s on this machine. The dry run of `9564a64` before it failed once: the
+flow's own make, under `make ci`'s `-j 4`, ran two syntheses of the top over
+the same files, and one crashed on the other's half-written `mem.json`;
+`49b46c3` runs that make serially at both levels. On `8790f56`
 (run B3, outside CI) the bench passes at both levels with every run,
 `signoff/pending` is empty, the mutants are 30 of 30 and 20 of 20 in control
 at both levels (the tile's with its extra bench), coverage is 97.5% of lines
