@@ -29,13 +29,13 @@ figures name the run that gave them, as kept in the run records.
      - ``mdf_top``
      - 1
      - 16,000
-     - 9,643 of its own (run S11)
+     - 9,598 of its own (run S14)
      - parsers, spine stages S1 and S2, AHB-Lite slave, bridge, hub
    * - tile
      - ``mdf_tile``
      - 8
      - 26,000
-     - 33,801 at ``EQ_DEPTH`` 2 (run S11)
+     - 34,223 at ``EQ_DEPTH`` 2 (run S14)
      - crossbar, filters, equalizers, counters, tile registers
 
 Pipeline
@@ -47,9 +47,10 @@ latency is seven cycles against the specification's limit of eight, at zero
 word delay. The latency is fixed by the stage count, so stages cannot be added
 to recover timing. The eighth stage is held in reserve for one spine bank in
 the middle of the strip, which is added only if the S2 to T1 wire cannot meet
-setup after placement. The latency in *Interface of ambergris-mdf* (section
-"Latency") would then become eight. After placement that path has +191 ps of
-setup slack at SS (run P1), so the reserve stage is not used.
+setup. The latency in *Interface of ambergris-mdf* (section "Latency") would
+then become eight. The reserve stage is not used: in flat timing of the
+routed design the S2 to T1 path has +83.3 ps of setup slack at SS (run
+S15).
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +206,8 @@ and slip, then idles the lanes, sets mid-depth and restarts traffic. It prints
 cycles at that port's egress from its first virus word) and the two times
 ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` that bound the power
 window. Each cycle of the throughput window carries a valid word, which gives
-32 / 0.941 = 34.006 Gb/s. Run B1 measures a latency of 7 cycles and
-34.006 Gb/s on the RTL, and the sign-off of run S11 measures the same at both
-levels.
+32 / 0.941 = 34.006 Gb/s. The sign-off runs of release 1.1 measure a latency
+of 7 cycles and 34.006 Gb/s at both levels (tile S14, top S15).
 
 Clocks and modes
 ----------------
@@ -465,7 +465,7 @@ Tile floorplan
 
 The tile is a 2:1 rectangle at 62% utilization. Its flip-flops are counted
 below from *Interface of ambergris-mdf*. Synthesis keeps 4,602 of the 4,626
-at ``EQ_DEPTH`` 2 (run S13). The word delay in force is limited to the depth,
+at ``EQ_DEPTH`` 2 (run S14). The word delay in force is limited to the depth,
 so in each equalizer its top bit is always zero and its two lower bits equal
 the tap-select bits for delays 1 and 2. Synthesis removes these 24 flip-flops
 as constant or duplicate, and function is unchanged.
@@ -534,28 +534,28 @@ as constant or duplicate, and function is unchanged.
      -
      - 4,626
      - 5,218
-   * - synthesized (S13 at depth 2; T1 at depth 4, before release 1.1)
+   * - synthesized (run S14)
      -
      - 4,602
-     - 5,202
+     - not synthesized
 
 The slip history keeps 31 bits, because a slip of at most 31 never reaches the
 top bit of the previous word. Each word of depth adds about 296 flip-flops and
 1,200 cells (run T1).
 
-The outline is derived from the synthesized netlist. The floorplan stage
-removes the synthesis buffers. The die is the 2:1 outline in which the
-remaining cells of the RTL freeze's netlist filled 62% of the core, with a
+The outline is derived from the synthesized netlist, without the synthesis
+buffers, which the floorplan stage removes. The die is the 2:1 outline in
+which the cells of the RTL freeze's netlist fill 62% of the core, with a
 1.08 um margin on every side that keeps the M5 and M6 straps clear of the
-edge pins: a core of 119.88 × 58.86 um and a die of 122.04 × 61.02 um (runs
-T2 and S11). The outline is held there, because the top's floorplan is built
-around it, and release 1.1's netlist fills 62.1% of the core after placement
-(run S13). The plan's outline was about
-115 × 57 um at ``EQ_DEPTH`` 4 (111 × 55 um at 2), from 26,000 cells, taking
-the cells other than flip-flops at about 0.08 um² each. The tile holds 33,801
-cells at synthesis (run S11), because the kit's flip-flops have only an
-inverted output, which costs about 4,200 inverters, and because synthesis
-adds about 3,200 buffers that the floorplan stage removes.
+edge pins: a core of 119.88 × 58.86 um and a die of 122.04 × 61.02 um (run
+T2). The outline is fixed, because the top's floorplan is built around it;
+the tile's cells fill 62.1% of the core after placement (run S14). The
+plan's outline of about 115 × 57 um at ``EQ_DEPTH`` 4 (111 × 55 um at 2)
+counts 26,000 cells and the cells other than flip-flops at about 0.08 um²
+each. The tile has 34,223 cells at synthesis (run S14), because the kit's
+flip-flops have only an inverted output, which costs about 4,100 inverters,
+and because synthesis adds about 3,400 buffers that the floorplan stage
+removes.
 
 .. list-table::
    :header-rows: 1
@@ -565,40 +565,40 @@ adds about 3,200 buffers that the floorplan stage removes.
      - run
    * - die, core
      - 122.04 × 61.02 um, 119.88 × 58.86 um
-     - S11
+     - S14
    * - utilization, cells and taps
-     - 62.1% at floorplan, 61.1% at placement, 64.2% after routing
-     - S11
+     - 63.0% at floorplan, 62.1% at placement, 65.1% after routing
+     - S14
    * - cells after placement
-     - 32,881, and 876 taps and end caps
-     - S11
+     - 33,276, and 876 taps and end caps
+     - S14
    * - cells and cell area after routing
-     - 34,389, 4,504.1 um² without the taps
-     - S11
+     - 34,774, 4,566.2 um² without the taps
+     - S14
    * - SLVT share
-     - 15.7% of the cells (5,406 of 34,389)
-     - S11
+     - 16.0% of the cells (5,566 of 34,774)
+     - S14
    * - scan chains
      - 16 of 287 to 288 flip-flops
-     - S11
+     - S14
    * - setup at SS after placement
-     - +212.1 ps
-     - S11
+     - +170.8 ps
+     - S14
    * - clock tree
-     - 562 buffers
-     - S11
+     - 526 buffers
+     - S14
    * - clock insertion, mean over the registers
-     - 194.3 ps at SS, 144.5 ps at TT, 115.9 ps at FF
-     - S11
+     - 187.3 ps at SS, 139.4 ps at TT, 112.3 ps at FF
+     - S14
    * - global route
-     - no overflow, M2 53%, M3 47%, M4 22%, M5 6%, M6 6%
-     - S11
+     - no overflow, M2 56%, M3 47%, M4 24%, M5 7%, M6 9%
+     - S14
    * - setup after routing and extraction
-     - +98.3 ps at SS
-     - S11
+     - +101.2 ps at SS
+     - S14
    * - hold after routing and extraction
-     - +4.5 ps at FF
-     - S11
+     - +6.0 ps at FF
+     - S14
 
 The spine edge is the south long edge and the egress edge the north long edge.
 The register bus, scan and reset pins are on the west short edge, and
@@ -619,7 +619,7 @@ an M5 strap goes on M3. Egress pins are on M3 and M5 in eight port groups of
 36, each over its column. The west-edge pins (register bus 73, scan 33,
 reset 1) are all on M4. M6's 0.064 um pitch does not fall on the top's M6
 tracks in the mirrored south tiles, while M4's 0.048 um pitch does, and the
-top's router found no access to west pins on M6 (run C2). ``core_clk`` is an
+top's router finds no access to west pins on M6 (run C2). ``core_clk`` is an
 M5 pin one wire (0.024 um) wide. The kit allows no M5 width between 0.024 and
 0.12 um, and the top's router finds no access to a wider pin that its wire
 does not fill (run C2). Tracks are counted from the pitches of the kit's
@@ -632,8 +632,8 @@ M5 pairs stand every 2.7 um across the whole tile. M6 pairs stand at both core
 edges, where T1 and T5 toggle every cycle, and every 5.235 um between them,
 with a second set halfway between over T1 and the crossbar band (the lower
 20 um), 16 pairs in all. The M7 pairs (0.544 um wide) every 5.4 um are the
-tile's supply pins. The pins below are as placed in run T2, with the west
-pins on M4 as in run T5, and run S11 places the same number on each layer.
+tile's supply pins. The pins below are those of the routed tile's abstract
+(run S14).
 
 .. list-table::
    :header-rows: 1
@@ -692,8 +692,7 @@ The top is two rows of four tiles with a horizontal logic strip between them.
 North tiles are placed R0 and south tiles MX, so every spine edge faces the
 strip and every egress edge faces the die edge. Channels between tiles are
 plain. The floorplan script derives the strip, the channels, the margins and
-the die from the tile's abstract, and the sizes below are those of run P1,
-which run S11 repeats.
+the die from the tile's abstract, and the sizes below are those of run S14.
 
 The strip height is set by its worst east-west crossing, which lies over the
 fourth tile column, nearest the hub, where the selects of all eight tiles
@@ -722,12 +721,12 @@ strap pairs (0.288 um wide every 5.4 um) take 13% of M6, which leaves 34.4
 tracks a micrometre. The crossing is held to 60% of those tracks, to leave
 room for detours, the repeaters' via stacks and the drops to the tile pins.
 That asks for 787 / (34.4 × 0.6) = 38.1 um, so the strip is 38.34 um high
-in whole row pairs. The plan's 50 um counted about 840 wires and took only
-80% of the tracks as routable before the 60%, which proved more than needed.
-The count leaves out the 73 wires that carry the window base, the block above
-it and the lane enables from the hub to the parsers. After placement 845 to
-883 nets cross each strip column, and the global route has no overflow, with
-M4 at 39% and M6 at 13% (run S11).
+in whole row pairs, against the plan's 50 um, which counts about 840 wires
+and takes only 80% of the tracks as routable before the 60%. The count
+leaves out the 73 wires that carry the window base, the block above it and
+the lane enables from the hub to the parsers. After placement 845 to 883
+nets cross each strip column, and the global route has no overflow, with M4
+at 39% and M6 at 15% (run S14).
 
 .. list-table::
    :header-rows: 1
@@ -768,24 +767,24 @@ or south die edge.
      - result
      - run
    * - cells of its own after synthesis
-     - 9,643 (estimate 16,000)
-     - S11
+     - 9,598 (estimate 16,000)
+     - S14
    * - cells after placement
-     - 18,203, of which 10,654 are buffers and inverters, 2,581.7 um²
-     - S11
+     - 18,247, of which 10,759 are buffers and inverters, 2,550.5 um²
+     - S14
    * - flip-flops, lockup latches
-     - 2,092, 7
-     - S11
+     - 2,095, 8
+     - S14
    * - strip crossing after placement
      - 845 to 883 nets a column, global route without overflow (M4 39%,
-       M6 13%)
-     - S11
-   * - cells and cell area after routing and the ECO stage
-     - 19,300, 2,741.0 um² without the taps
-     - S11
+       M6 15%)
+     - S14
+   * - cells and cell area after routing, the ECO stage and the hold stage
+     - 19,372, 2,714.1 um² without the taps
+     - S15
    * - utilization of the core, tiles and taps included
      - 71.5%
-     - S11
+     - S15
 
 Placement adds a port buffer at every port and a repeater on every wire longer
 than 150 um, which is most of the growth from synthesis.
@@ -821,35 +820,32 @@ pins and the strip's M7 straps.
 
    * - part
      - plan
-     - estimate
-     - basis of the estimate
+     - power virus
+     - run
    * - tile
      - 15 mW
-     - 54.2 mW, about 7.3 W/mm²
-     - run T2, typical corner, default activity of 0.5 toggles a cycle at the
-       inputs
-   * - top
+     - 15.96 mW
+     - S14
+   * - top, its own cells
      - 30 mW
-     - 30 mW
-     - the plan, which the tile's figure shows to be low
+     - about 23.8 mW, the die less eight tiles
+     - S15
    * - die
      - 150 mW
-     - about 460 mW, about 5.2 W/mm²
-     - eight tiles at 54.2 mW and the top at 30 mW
+     - 151.54 mW
+     - S15
    * - VDD bump, die average
      - 10 mA
-     - about 28 mA
-     - 24 VDD bumps at 0.7 V
+     - about 9 mA
+     - S15
    * - VDD bump over a tile
      - 13 mA
-     - about 42 mA, 53 mA at 1.25 times the power
-     - 4,050 um² of tile for each VDD bump
+     - about 12 mA (4,050 um² of tile for each VDD bump)
+     - S15
 
-The estimate gives the tile about 3.6 times the plan's power. The top mesh
-and its vias to the tiles were planned for about 16.5 mA a VDD bump over a
-tile at 1.25 times the power, and the estimate is about three times that.
-These estimates give way to figures from the power virus's own activity on
-the routed databases.
+The grid is sized for an estimate at the default activity of 0.5 toggles a
+cycle at the inputs, 54.2 mW a tile at the typical corner (run T2), about
+3.4 times the tile's power in the power virus, and is kept at that size.
 
 The drops of the two levels add, so the specification's limits are shared out
 between them. Static drop is linear in current, so a limit at 1.25 times the
@@ -873,43 +869,31 @@ limit sets the shares, and the 3% limit for other cells then holds with margin.
      - 2.0% (limits 3% and 2%)
      - 1.6
 
-The early estimates on the placed designs, at the typical corner, are:
+The drop under the power virus, at the typical corner:
 
 .. list-table::
    :header-rows: 1
 
    * - level, where
-     - load
      - VDD
      - VSS
      - share
      - run
    * - tile, any cell
-     - 54.2 mW, default activity
-     - 0.412%
-     - 0.420%
-     - 0.4, exceeded
-     - T2
-   * - top, its own cells
-     - tiles at 15 mW, top cells at 30 mW
-     - 0.77%
-     - 0.92%
+     - 0.204%
+     - 0.238%
+     - 0.4
+     - S14
+   * - top, its own cells and the tile supply pins
+     - 0.399%
+     - 0.444%
      - 1.2
-     - P1
-   * - top, tile supply pins
-     - tiles at 15 mW, top cells at 30 mW
-     - 0.22%
-     - 0.25%
-     - 1.2
-     - P1
-
-On these estimates the tile exceeded its share on both rails, and the top's
-figures took the tiles at the plan's 15 mW, about a quarter of their own
-estimate. On the power virus's own activity the routed tile draws 16.0 mW and
-the whole die 151.8 mW. Sign-off then reads 0.190% on VDD and 0.185% on VSS
-in the tile and 0.409% and 0.453% in the top, within the shares of 0.4 and
-1.2, and with both levels added the worst drop is 0.437% on VDD and 0.462%
-on VSS (run S11).
+     - S15
+   * - both levels added, any cell and clock buffer
+     - 0.451%
+     - 0.513%
+     - 1.6
+     - S15
 
 The load for sign-off is the activity of the power virus between
 ``virus_start_ns`` and ``virus_end_ns``, taken at the typical corner. A
@@ -925,9 +909,8 @@ Timing budgets
 The period is 941 ps at SS (0.63 V, 100 C), with 30 ps of setup and 8 ps of
 hold uncertainty and 5% derates early and late. Hold is also signed off at FF.
 A register-to-register path has (941 − 30) / 1.05 less a setup time, about
-860 ps. The results below are from the placed top, with global-route wire
-estimates and before the top's clock tree (run P1), and from flat timing on
-the routed design (run S11).
+860 ps. The results below are from flat timing of both levels on the routed
+design (run S15), whose worst setup slack over all paths is +42.6 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -939,68 +922,66 @@ the routed design (run S11).
    * - S1 through a parser to S2
      - 860 ps
      - local at the west end, with the window-base copy beside the parsers
-     - met (P1, S11)
+     - met; every path into S2 has at least +42.6 ps, the worst of flat
+       timing, which comes from the core reset synchronizer
    * - S2 to T1 of the far tiles
      - 860 ps
      - up to about 500 um of repeated wire
-     - +191 ps (P1), +115.0 ps (S11)
+     - +83.3 ps
    * - hub to a tile and back (register bus)
      - 860 ps each way
      - up to about 500 um between the hub and the first tile column, the
-       read data registered where it reaches the hub
-     - −29.6 ps on tile 0's read data before it was registered (P1),
-       +42.8 ps on tile 4's register write data, the worst setup path of
-       flat timing (S11)
+       read data registered in the middle of the strip
+     - met
    * - ``src_`` pin to S1
      - (941 − 375 − 30) / 1.05, about 500 ps
      - S1 placed at the pins
-     - +206.5 ps, and +2.4 ps of hold at FF (S11)
+     - +198.1 ps, and +6.1 ps of hold at FF
    * - T5 to ``egr_`` pin
      - (941 − 330 − 30) / 1.05, about 550 ps, less the insertion difference
        below
      - T5 placed at the egress edge, port buffers in the die margin
-     - hold at FF −3.0 ps before the clock tree (P1), +429.9 ps, and
-       +46.2 ps of hold at FF (S11)
+     - +435.6 ps, and +22.4 ps of hold at FF
    * - ``ahb_`` inputs to a register, a register to the ``ahb_`` outputs
      - (2,500 − 1,250 − 30) / 1.05, about 1,160 ps
      - ``ahb_readyout``, ``ahb_rdata`` and ``ahb_resp`` come straight from
        registers
-     - met (P1, S11)
+     - met
    * - ``hclk`` to ``core_clk`` and back
      - ``set_max_delay`` of one destination period
      - hold check false, synchronizer first stages only
      -
 
 The read data of tile 0 crosses about 500 um of strip to the hub at the east
-end, through two levels of the OR tree. With the hub's answer mux in the same
-cycle it missed setup by 29.6 ps. The hub therefore registers the combined
-read data as it arrives, at edge ``e + 2`` (*Interface of ambergris-mdf*,
-section "Tile register bus"), and answers the bridge one cycle later, so the
-mux is no longer on that path. With the capture registers in the hub at the
-east end, tile 0's read data still missed setup by 37.0 ps at SS after
-routing (run S1), so the 32 capture registers are placed in a region at the
-middle of the strip. No column is then more than about 200 um away, and the
-registered word has a whole cycle to reach the hub's answer mux. The hold misses at FF on the egress outputs are repaired with the
-clock tree, not before it.
+end, through two levels of the OR tree, which leaves no room in the cycle
+for the hub's answer mux (−29.6 ps at SS on the placed top, run P1). The hub
+therefore registers the combined read data as it arrives, at edge ``e + 2``
+(*Interface of ambergris-mdf*, section "Tile register bus"), and answers the
+bridge one cycle later. The 32 capture registers stand in a region at the
+middle of the strip, since at the east end tile 0's read data does not reach
+them in a cycle either (−37.0 ps at SS after routing, run S1). No column is
+more than about 200 um from them, and the registered word has a whole cycle
+to reach the hub's answer mux. Hold on the egress outputs is repaired once
+the clock tree is built, not before.
 
 The tile's own tree is built from its ``core_clk`` pin, and its insertion at
-each corner is taken from the routed tile: 194.3 ps at SS, 144.5 ps at TT and
-115.9 ps at FF, the mean over the tile's registers (run S11). The top's trunk
+each corner is taken from the routed tile: 187.3 ps at SS, 139.4 ps at TT and
+112.3 ps at FF, the mean over the tile's registers (run S14). The top's trunk
 must reach each tile's clock pin earlier than the top's own registers by that
 insertion at each corner, so T1 is clocked with S2. The tile's timing views
 are written one corner per session, from an SDC without
-``set_driving_cell``. The tile keeps about 5 ps of hold margin (+4.5 ps at FF
-after routing, run S11), because hold inside a block reads a few ps worse in
+``set_driving_cell``. The tile keeps about 5 ps of hold margin (+6.0 ps at FF
+after routing, run S14), because hold inside a block reads a few ps worse in
 flat timing.
 
 Top clock trunk
 ^^^^^^^^^^^^^^^
 
 The top's ``core_clk`` tree is built by the flow from placed buffers, not by
-the stock tree builder. Given the tiles as macro sinks, the stock tree clocked
-the outer tile columns about 80 ps after the inner ones, and the tiles'
-flip-flops spread from about 446 to 535 ps against 455 ps at the top's
-registers (run C1).
+the stock tree builder. Given the tiles as macro sinks, the stock tree
+builder clocks the outer tile columns about 80 ps after the inner ones, and
+spreads the tiles' flip-flops from about 446 to 535 ps against 455 ps at the
+top's registers (run C1).
 
 The trunk is an H-tree of SLVT BUFx12 cells along the middle of the strip. It
 starts beside the ``core_clk`` port at the west end of the strip, runs through
@@ -1014,24 +995,23 @@ nearest that column, which the stock tree builder then builds. Zone
 boundaries lie midway between columns. ``hclk`` has a stock tree of its own.
 
 The path from the port to tile 0 runs about 460 um, 263 um east to the centre
-and back west, and about 120 ps of its 274 ps at FF is wire (run S6). With
-LVT buffers the greatest insertion at FF stood at 399.5 ps to T5 and 400.5 ps
-to S1 against the 400 ps limit. SLVT buffers in the trunk take about 20 ps at
-FF and 53 ps at SS off every tile pin and zone root alike, since the tiles'
-pins and the zones' roots share the whole trunk and each branch after the
-column point holds one of them, so the zones keep their balance. The zone
-trees and their delay buffers stay LVT.
+and back west. The trunk's buffers are SLVT. Against LVT buffers they take
+about 20 ps at FF and 53 ps at SS off every tile pin and zone root alike,
+which keeps the greatest insertion at FF under its 400 ps limit (design
+review, row 28). The tiles' pins and the zones' roots share the whole trunk and each
+branch after the column point holds one of them, so the zones keep their
+balance. The zone trees and their delay buffers are LVT.
 
 .. list-table::
    :header-rows: 1
 
    * - zone
      - column point
-     - registers (run S11)
+     - registers (run S14)
      - holds
    * - 0
      - 68.6 um
-     - 1,715
+     - 1,716
      - S1, the parsers and S2 at the west end
    * - 1
      - 198.2 um
@@ -1044,7 +1024,7 @@ trees and their delay buffers stay LVT.
        the die centre
    * - 3
      - 457.4 um
-     - 214
+     - 217
      - the hub and the bridge's core side at the east end
 
 The tiles' flip-flops are clocked at the arrival at their tile's pin plus the
@@ -1055,22 +1035,20 @@ The zones are balanced on the placement estimate after the tree is built,
 and again on global-route wires, where each change is routed incrementally
 before it is measured. The second balance is needed because the zone trees
 come out later on routed wires than on the estimate, and by different
-amounts. In a trial without it, the hub's zone was about 80 ps later than the
-tiles' flip-flops on global-route wires after being within 10 ps at placement
-(run C3). The reference register of the port budgets is chosen again after
-the second balance. In run S11 the tiles' flip-flops are clocked at 490.1 ps
-at SS on global-route wires, and the mean arrivals of zones 0 to 3 are
-489.2, 481.7, 481.7 and 478.8 ps.
+amounts: without it the hub's zone is about 80 ps later than the tiles'
+flip-flops on global-route wires after being within 10 ps at placement (run
+C3). The reference register of the port budgets is chosen again after the
+second balance. In run S14 the tiles' flip-flops are clocked at 491.4 ps at
+SS on global-route wires, and the mean arrivals of zones 0 to 3 are 488.4,
+481.1, 493.2 and 484.1 ps.
 
 Clock nets are routed on M5 to M7, so their horizontal runs are on M6
 (11.9 ohm/um) rather than M4 (20.3 ohm/um). The tree's placement estimate
-uses the resistance of M6 and M5 in place of the platform's M2 figure. On a
-trial top over a tile abstract with the present pins, the tile clock pins are
-reached at 311 to 321 ps at SS on the placement estimate, and global route
-gives +9.6 ps of setup at SS and +6.1 ps of hold at FF (run C3). With the
-SLVT trunk the built top reaches them at 264.7 to 272.3 ps at SS on the
-placement estimate and at 288.8 to 300.2 ps on global-route wires, and global
-route gives +26.9 ps of setup at SS and +8.7 ps of hold at FF (run S11).
+uses the resistance of M6 and M5 in place of the platform's M2 figure. The
+trunk reaches the tile clock pins at 264.5 to 272.3 ps at SS on the
+placement estimate and at 291.4 to 302.1 ps on global-route wires, and
+global route gives +18.5 ps of setup at SS and +9.5 ps of hold at FF (run
+S14).
 
 Clock insertion at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1080,8 +1058,8 @@ mean over the top's own ``core_clk`` registers, as ``signoff`` measures them.
 T5 launches at the trunk's arrival at its tile plus the tile's insertion. With
 the trunk balanced against S2 that is close to the reference, but it is
 measured rather than assumed, because the trunk and the tile's tree do not
-scale alike between corners. The tile's tree alone grows by a factor of 1.68
-from FF to SS (run S11). These rules follow:
+scale alike between corners. The tile's tree alone grows by a factor of 1.67
+from FF to SS (run S14). These rules follow:
 
 * S1 takes the arrival of S2, the hub and the tiles' T1 (zone 0), so that
   arrival is the reference for both port groups and the S1 to S2 step needs
@@ -1090,13 +1068,13 @@ from FF to SS (run S11). These rules follow:
   derates on its whole insertion (about 33 ps at FF) as a hold requirement.
   Each ``src_`` and ``scan_in`` port buffer is therefore a delay cell (HB1 to
   HB4), the smallest that leaves 10 ps of hold (15 ps for scan inputs that
-  enter a tile), chosen after the clock tree is built. In run S11 that took
-  668 port buffers and 182 hold buffers at the clock tree stage, where in run
-  S1 hold repair had put about 2,300 buffers at the west end and overflowed
-  its global route. A lead of S1 on its own branch from the trunk's root was
-  weighed and rejected: it moves the same hold requirement onto the 1,088 S1
-  to S2 and parser endpoints and onto S1's reset and scan paths (design
-  review, row 24).
+  enter a tile), chosen after the clock tree is built. In run S14 that took
+  685 port buffers and 187 hold buffers at the clock tree stage; hold repair
+  alone puts about 2,300 buffers at the west end and overflows the global
+  route (run S1). S1 has no lead on its own branch from the trunk's root,
+  because that would move the same hold requirement onto the 1,088 S1 to S2
+  and parser endpoints and onto S1's reset and scan paths (design review,
+  row 24).
 * The insertion from the ``core_clk`` port is limited as below. Flat timing
   judges each limit at its corner.
 
@@ -1106,34 +1084,34 @@ from FF to SS (run S11). These rules follow:
      * - insertion
        - SS
        - FF
-       - run S11
+       - run S15
      * - greatest to any T5
        - 620 ps
        - 400 ps
-       - 531.7 ps SS, 359.9 ps FF
+       - 550.2 ps SS, 382.2 ps FF
      * - greatest to S1
        - 620 ps
        - 400 ps
-       - 532.0 ps SS, 357.4 ps FF
+       - 567.9 ps SS, 387.3 ps FF
      * - least to S1
        -
        - 300 ps
-       - 311.3 ps FF
+       - 338.2 ps FF
 
 * The egress budget from T5 is (941 − 330 − 30) / 1.05 less the greatest T5
-  insertion above the reference, which is 620 − 494.8 = 125.2 ps at SS with
-  the limit above and a reference of 494.8 ps (run S11), so T5's
+  insertion above the reference. With the SS limit above and the reference
+  of 494.8 ps measured in run S11 that is 620 − 494.8 = 125.2 ps, so T5's
   clock-to-output, the tile's T5 to pin path, the top's egress wire and its
   port buffer share about 430 ps. The tile's own ``egr_`` output delay is
   derived from it as 330 ps plus the top's egress path (about 60 ps) plus
-  those 125.2 ps, which is 515.2 ps. The tile's constraints, sign-off
-  configuration and hand-off SDC carry 515.2 ps. On the routed tile of run S11, timed with 515.2 ps and its extracted
-  parasitics, the ``egr_`` paths have +270.1 ps of setup at SS (+415.3 ps at
-  370 ps) and +50.1 ps of hold at FF, which the change does not move, so the
-  tile meets the derived budget as built. Flat timing reads the whole path at
-  +429.9 ps of setup at SS and +46.2 ps of hold at FF (S11).
+  those 125.2 ps, which is 515.2 ps, and the tile's constraints, sign-off
+  configuration and hand-off SDC carry 515.2 ps. The reference is 524.1 ps at
+  SS in run S15, which would give 95.9 ps and an output delay of 485.9 ps, so
+  the 515.2 ps that the tile meets is 29.3 ps stricter for setup. Flat timing
+  reads the whole path at +435.6 ps of setup at SS and +22.4 ps of hold at FF
+  (S15).
 * The source budget is 500 ps from the reference less S1's insertion above
-  it, and flat timing reads +206.5 ps at SS and +2.4 ps of hold at FF (S11).
+  it, and flat timing reads +198.1 ps at SS and +6.1 ps of hold at FF (S15).
 * The least insertion to S1 (at FF) and the greatest to T5 (at SS) are given
   with the hand-off views, because the PCS and the serializers must be clocked
   at that arrival. Counted from the ``core_clk`` port edge instead, ``src_``
@@ -1163,12 +1141,12 @@ stage of a synchronizer.
      - 4,602
      - 16
      - 287 to 288
-     - S13
+     - S14
    * - top
-     - 2,092
+     - 2,095
      - 8
      - 261 to 262
-     - S11
+     - S14
 
 The chains of each level are within 5% of each other in length. The top's
 chains are grouped at the west end (S1, parsers, S2) and the east end (AHB
@@ -1177,9 +1155,9 @@ first and those of ``hclk`` after them, and a lockup latch clocked by
 ``core_clk`` stands where the chain passes from one to the other, because the
 two clocks arrive in phase at their ports but with different insertion. No
 chain ends on the first stage of a synchronizer: the common stitch moves the
-nearest other flip-flop of the same clock to the chain's end. The top has 7
+nearest other flip-flop of the same clock to the chain's end. The top has 8
 lockup latches, and over all 136 chains of the die the lengths are 261 to
-288, the longest 10.3% above the shortest (run S11). This spread is reported
+288, the longest 10.3% above the shortest (run S14). This spread is reported
 and not limited.
 
 The RTL ties each top ``scan_out`` port low until the chains are stitched.
@@ -1190,13 +1168,14 @@ Equalizer depth
 ---------------
 
 ``EQ_DEPTH`` sets the longest word delay and moves the tile's size more than
-anything else. It may be 2 to 6, and it is 2. It was set once after the first
-synthesis, which gave the cell counts below (run T1), to bring the tile
-nearest the estimate of 26,000 cells. Even at 2 the tile is 30% above the
-estimate, for the reasons given under "Tile floorplan", and each word of
-depth adds about 1,200 cells. Function was neither padded nor cut to reach a
-size. The flip-flop counts of run T1 come from before the word delay in force
-was limited to the depth, which leaves 4,602 at depth 2 (run S13).
+anything else. It may be 2 to 6, and it is 2, the depth that brings the tile
+nearest the estimate of 26,000 cells by the cell counts of the first
+synthesis below (run T1). Even at 2 the tile is 32% above the estimate
+(34,223 cells, run S14), for the reasons given under "Tile floorplan", and
+each word of depth adds about 1,200 cells. Function is neither padded nor cut
+to reach a size. The flip-flop counts below are those of run T1's RTL; the
+present RTL limits the word delay in force to the depth, and synthesis keeps
+4,602 flip-flops at depth 2 (run S14).
 
 .. list-table::
    :header-rows: 1
@@ -1223,6 +1202,83 @@ Each word of depth adds 32 UI of alignment range (one UI is 38.8 ps at
 words (64 UI) plus the slip. A word delay written above 2 acts as 2, and
 ``PARAMS`` reads 2.
 
+Implementation flow
+-------------------
+
+Each level is built by the project's stages over OpenROAD-flow-scripts and
+its ASAP7 platform. Each stage runs in a session of its own from the
+database of the stage before, and is made again only when the content of its
+inputs changes. The tile is built first, and the top reads its abstract and
+its timing views, which are written one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile
+     - top
+   * - synthesis
+     - Yosys at the slow corner
+     - Yosys at the slow corner, over the tile's slow timing view
+   * - floorplan
+     - the fixed outline, the scan swap and the pins
+     - the tiles, the strip, the channels, the scan swap and the pins
+   * - power grid
+     - M1 and M2 followpins, M5, M6 and M7 straps
+     - the strip's rails and straps, and the M8 and M9 mesh over the bumps
+   * - placement
+     - placement, scan stitch by location and repair on estimated wires
+     - the same, with a port buffer at every port and repeaters on long
+       wires
+   * - clock
+     - the tree builder from the clock pin, and timing repair with the tree
+     - the trunk of placed buffers, the zone trees, the zone balance, delay
+       cells as ``src_`` and ``scan_in`` port buffers, and timing repair
+       with the tree
+   * - global route
+     - global route, repair on its wires and antennas
+     - global route, the second zone balance and repair on its wires
+   * - detailed route
+     - detailed route
+     - detailed route
+   * - ECO stage
+     - repair on the extracted routed database, only when a violation calls
+       for one
+     - repair on the extracted routed database, when a violation or hold
+       under 6 ps calls for one
+   * - hold stage
+     -
+     - hold rounds on the extracted wires of the ECO stage's route
+   * - final
+     - fill, the final database, GDS, timing views, SPEF and abstract
+     - the same
+
+The ECO stage extracts the routed database and times it at SS and FF. It
+repairs slew, capacitance, setup and hold in one pass, with the nets that the
+repair changes estimated from placement and every other net on its extracted
+parasitics. Its margins are 5 ps of setup and, at the tile, 5 ps of hold and
+5% of slew and capacitance; the top repairs hold to 12 ps with the kit's
+delay cells and keeps 15% of slew and 10% of capacitance. The loads of each
+net that lie over the slew limit less a margin (5% at the tile, 25% at the
+top) get one buffer, midway from the driver to their centre. Only new and resized cells move in legalization,
+and only where they find no room are the cells within 5 um, then 20 um, of
+them released. The wires of only the changed nets are removed; they are
+routed again from an incremental global route, antennas are repaired in up
+to three rounds, and the result is extracted and timed again. The detailed
+router also moves wires of some nets that the stage did not change (1,346
+routed nets of the top differ after the stage, against 626 changed, in run
+S14).
+
+The top's hold stage follows the ECO stage. It extracts the ECO stage's
+database and takes the endpoints whose hold is under 6 ps at SS or FF. The
+repair may then buffer only the nets into those endpoints, to 12 ps with the
+kit's delay cells, and every other net is held unchanged. The new cells are
+legalized as in the ECO stage, the changed nets are routed again, and the
+database is extracted and timed again. The stage repeats this until no
+endpoint is under 6 ps, for at most three rounds, and writes the database
+unchanged when the first measurement finds none. In run S15 it took two
+rounds and added 7 cells on 14 nets.
+
 Sign-off
 --------
 
@@ -1232,26 +1288,14 @@ the same GDS and RTL. Each configuration includes the level's locked limits.
 CI runs ``signoff run`` with ``--only lock,design,bench`` and with ``--early``
 on both levels, and ``make signoff`` rebuilds both levels from a clean checkout
 and runs the command and the project's own checks. What is not met yet stands in
-``signoff/pending`` with its figure.
-
-In run S11 (``make release`` at commit ``291f124``) both levels pass sign-off
-with the release bars, the tile on 27 checks and the top on 29. The top's
-slack is +62.6 ps of setup at SS and +2.5 ps of hold at FF. In the earlier
-release run S8 the top failed on one pin over the slew limit
-(``place11874/A``, 354.7 ps at SS against 320 ps), because its ECO stage
-routed every net again from its guides. The stage now removes the wires of
-only the nets that it changes. The project's own checks below all pass in run
-S11.
+``signoff/pending`` with its figure; it is empty.
 
 Release 1.1 passes sign-off with the release bars at both levels: the tile in
 run S14 on 28 checks (+101.2 ps of setup at SS, +6.0 ps of hold at FF) and
-the top in run S15 on 30 checks (+42.6 ps and +6.1 ps). The top's ECO stage
-in S14 left one source input at -2.1 ps of hold at FF, because its detailed
-route moved wires of nets that it had not changed and added coupling beside
-the clock trunk. A hold stage after the ECO stage repairs, on extracted
-wires, only the endpoints still under the 6 ps trigger, on the nets into
-them, for up to three rounds; in S15 two rounds added 7 cells. The project's
-own checks below pass in S15 as well (figures in the run record of S15).
+the top in run S15 on 30 checks (+42.6 ps and +6.1 ps), the record check
+included at both. Release 1.0 (commit ``291f124``) passes in run S11, the
+tile on 27 checks and the top on 29. The project's own checks below pass in
+run S15.
 
 .. list-table::
    :header-rows: 1
@@ -1303,42 +1347,41 @@ The project's own checks cover what the command does not measure:
 
    * - check
      - target
-     - result
+     - result (run S15)
    * - scan shift simulation
      - a pattern passes through each chain, and the chain lengths are
        printed
      - the tile's 16 chains pass, and all 136 chains pass through the
-       routed top with its eight tiles. A netlist with a cut chain and one
-       with a bypassed flip-flop both fail (S11, and again in S15)
+       routed top with its eight tiles. A netlist with a cut chain, one with
+       a bypassed flip-flop and one with a spare flip-flop on a chain fail
    * - four-state simulation (Icarus)
      - no control output is unknown after reset
-     - passes on the RTL of ``291f124`` (S11) and of ``8790f56`` (S15),
-       and fails on its two bad cases
+     - passes both runs on the RTL of ``8790f56``, and fails on its two bad
+       cases
    * - flat timing
      - setup at SS and hold at FF across both levels, with the tiles'
        parasitics, including S2 to the nearest tiles' T1 and the port budgets
        with the insertion of both levels
-     - passes in both modes. Setup +42.8 ps at SS, hold +2.4 ps at FF, S2 to
-       T1 hold +31.2 ps at FF, and every insertion limit met (S11); setup
-       +42.6 ps, hold +3.7 ps and S2 to T1 hold +33.7 ps in S15
+     - passes in both modes: setup +42.6 ps at SS, hold +3.7 ps at FF, S2
+       to T1 hold +33.7 ps at FF, and every insertion limit met
    * - IR at clock buffers and per instance
      - both levels added, at most 1.6% at clock buffers and 2.4% elsewhere at
        the workload's power
-     - 0.437% on VDD and 0.462% on VSS at clock buffers in a tile, and the
-       same at the worst cell (S11); 0.451% and 0.513% in S15
+     - 0.451% on VDD and 0.513% on VSS, the worst on VSS at a clock buffer
+       in a tile
    * - SLVT share
      - at most 32% of the cells at each level
-     - tile 15.7%, top 6.3% (S11); tile 16.0%, top 6.5% (S15)
+     - tile 16.0%, top 6.5%
    * - utilization and shape
      - 62% and 2:1 for the tile
-     - 64.2% after routing, aspect 2.000 (S11); 65.1% (S14)
+     - 65.1% after routing, aspect 2.000
    * - channel widths
      - at most 10 um
-     - 7.56 um on the routed top (S11, S15)
+     - 7.56 um on the routed top
    * - chain lengths
      - within 5% at each level
      - tile 287 to 288, top 261 to 262, die 261 to 288 (10.3%, reported
-       only) (S11, S15)
+       only)
 
 RTL freeze
 ----------
@@ -1386,6 +1429,6 @@ seen (*Interface of ambergris-mdf*, section "Core reset"). Software then writes
 the window base, the masks and the port settings, and enables the lanes last.
 
 The die is 526.2 × 167.9 um. It takes 48 bumps on a 45 um array, VDD and VSS
-alternating. At the power virus's power in run S11 (151.8 mW over the die,
-16.0 mW a tile, see "Power grid and IR drop") a VDD bump carries about 9 mA on
-average and about 12 mA over a tile.
+alternating. At the power virus's power (151.5 mW over the die and 16.0 mW a
+tile, runs S14 and S15, see "Power grid and IR drop") a VDD bump carries
+about 9 mA on average and about 12 mA over a tile.
