@@ -1260,9 +1260,9 @@ parasitics. Its margins are 5 ps of setup and, at the tile, 5 ps of hold and
 5% of slew and capacitance; the top repairs hold to 12 ps with the kit's
 delay cells and keeps 15% of slew and 10% of capacitance. The loads of each
 net that lie over the slew limit less a margin (5% at the tile, 25% at the
-top) get one buffer, midway from the driver to their centre. Only new and resized cells move in legalization,
-and only where they find no room are the cells within 5 um, then 20 um, of
-them released. The wires of only the changed nets are removed; they are
+top) get one buffer, midway from the driver to their centre. Only new and
+resized cells move in legalization, and only where they find no room are the
+cells within 5 um, then 20 um, of them released. The wires of only the changed nets are removed; they are
 routed again from an incremental global route, antennas are repaired in up
 to three rounds, and the result is extracted and timed again. The detailed
 router also moves wires of some nets that the stage did not change (1,346
@@ -1277,7 +1277,7 @@ legalized as in the ECO stage, the changed nets are routed again, and the
 database is extracted and timed again. The stage repeats this until no
 endpoint is under 6 ps, for at most three rounds, and writes the database
 unchanged when the first measurement finds none. In run S15 it took two
-rounds and added 7 cells on 14 nets.
+rounds, added 7 cells and changed 14 nets.
 
 Sign-off
 --------
