@@ -843,9 +843,12 @@ pins and the strip's M7 straps.
      - about 12 mA (4,050 um² of tile for each VDD bump)
      - S15
 
-The grid is sized for an estimate at the default activity of 0.5 toggles a
-cycle at the inputs, 54.2 mW a tile at the typical corner (run T2), about
-3.4 times the tile's power in the power virus, and is kept at that size.
+The top mesh and its vias to the tiles are planned for about 16.5 mA a VDD
+bump over a tile at 1.25 times the power, and the power virus gives about
+15.5 mA there at 1.25 times. An estimate at the default activity of 0.5
+toggles a cycle at the inputs, 54.2 mW a tile at the typical corner (run
+T2), is about 3.4 times the tile's power in the power virus; the load for
+sign-off is the power virus's own activity (below).
 
 The drops of the two levels add, so the specification's limits are shared out
 between them. Static drop is linear in current, so a limit at 1.25 times the
