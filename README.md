@@ -247,8 +247,8 @@ runs `make ci`, which adds the mutants and coverage of both levels, the
 four-state simulation, the tile's flow through placement with its
 constraint, placement, supply and floorplan checks (`tile-ci`), and `signoff
 run --early` on the placed tile and on the top synthesized against the
-placed tile's views (`top-ci`). The CI dry run of commit `49b46c3` passed in
-880 s on this machine.
+placed tile's views (`top-ci`). The CI dry run of commit `434a617` passed in
+884 s on this machine.
 
 ## Build
 
